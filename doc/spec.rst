@@ -1,0 +1,565 @@
+Pilaster-TRB specification
+==========================
+
+Pilaster-TRB is the timing recovery bank of a coherent optical receiver DSP.
+It takes the forward FFT output of one polarization, 32 bins per cycle, and returns four streams of rotated bins, one for each digital subcarrier, 8 bins per cycle each.
+Each subcarrier lane estimates its timing error once per 512-bin block by Godard band-edge correlation.
+A proportional-integral loop filter turns that error into a timing word, and the lane removes the timing offset by multiplying every bin by a linear phase ramp ahead of the subcarrier's inverse FFT.
+The datapath runs on the core clock ``clk`` at 1.125 GHz (period 888.8 ps).
+Configuration and status go through an APB slave on ``pclk`` at 100 MHz, asynchronous to ``clk``.
+The chip carries two of these blocks, one for each polarization.
+
+Ports and registers are listed in the interface document (Pilaster-TRB interface).
+This document gives the behaviour, the arithmetic and the implementation plan that the RTL, the reference model and the testbench follow.
+
+Levels
+------
+
+The block is built as three levels.
+The lane and the distributor are hardened partitions, and the top instantiates them as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+     - Signal layers
+   * - top
+     - ``trb_top``
+     - 1
+     - 9,000 of its own
+     - 5 partitions
+     - M1 to M7
+   * - distributor
+     - ``trb_distributor``
+     - ``u_distributor``
+     - 22,000
+     - none
+     - M1 to M6
+   * - lane
+     - ``trb_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each
+     - 3 ``fakeregfile_128x64``
+     - M1 to M5
+
+M8 and M9 carry only power.
+
+Data formats
+------------
+
+A bin is 20 bits.
+I is in bits 9 to 0 and Q in bits 19 to 10, both signed two's complement from -512 to 511.
+A word is 8 bins (160 bits), bin s in bits 20s+19 to 20s.
+The FFT bus carries 32 positions, position p in ``fft_data[20p+19:20p]``.
+
+A frame is 64 beats with ``fft_valid`` high, the first of them flagged by ``fft_start``.
+``fft_start`` is ignored while ``fft_valid`` is low.
+Idle cycles may fall between frames or inside a frame, in any number.
+
+FFT order
+~~~~~~~~~
+
+The FFT delivers a block in bit-reversed word order.
+Let r(t) be the 6-bit bit reversal of t (r(1) = 32, r(2) = 16, r(3) = 48, and so on).
+In beat t of a frame (t = 0 to 63), the input position that the grid map assigns to slot s of lane L carries natural bin 8·r(t) + s of subcarrier L.
+The distributor steers positions to lane slots, and the block buffer undoes r.
+A fully bit-reversed FFT, in which a beat holds bins 64s + r(t), can't be reordered by one read a cycle and is not supported.
+
+Each lane output carries word m (0 to 63) of a block as natural bins 8m to 8m+7.
+``laneN_start`` flags word 0, and the 64 words of a block leave on 64 consecutive cycles.
+
+Pipeline
+--------
+
+Cycles are counted in rising edges of ``clk``.
+A beat sampled at the ``fft_*`` pins by edge c is in the distributor's input register after edge c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Register loaded by edge
+     - Function
+   * - D1
+     - distributor, south edge
+     - c
+     - input register, the first flop after the pin, not clock gated
+   * - D2
+     - distributor, north edge
+     - c+1
+     - select network and output register
+   * - L1
+     - lane, south edge
+     - c+2
+     - input register
+   * - W
+     - lane, macros
+     - c+3
+     - write of the beat into the block buffer at address {write half, t}
+   * - S (ramp start)
+     - lane
+     - e+1
+     - the block is complete and the active timing word is loaded (e = c+2 of the 64th beat)
+   * - R1
+     - lane, beside the macros
+     - S+m+1
+     - read address {read half, r(m)} of natural word m
+   * - R2
+     - lane, at the macro pins
+     - S+m+3
+     - read data register of word m (the macro latches the address at S+m+2)
+   * - X1
+     - lane, rotators
+     - S+m+4
+     - four products of each bin and its phasor
+   * - X2
+     - lane, rotators
+     - S+m+5
+     - sum and difference
+   * - X3
+     - lane, rotators
+     - S+m+6
+     - rounding and saturation
+   * - O1
+     - lane, north edge
+     - S+m+7
+     - lane output register
+   * - S1
+     - top, north strip
+     - S+m+8
+     - output staging register at the ``laneN_*`` pins
+
+If the 64th beat of a block is sampled at the pins by edge c, word 0 of the block is launched at the ``laneN_*`` pins by edge c+11 and word m by edge c+11+m.
+
+A block is read as soon as its 64th beat is written, on 64 consecutive cycles.
+The next frame needs at least 64 cycles to complete, so the reader is always idle when a block completes, and the read half and the write half are always different.
+No buffer address is read and written in the same cycle.
+
+The ramp generator computes the phasors of word m ahead of the read, so that phasor and data meet at X1 in the same cycle.
+
+Distributor
+-----------
+
+The distributor (``trb_distributor``, with its select network ``trb_select_net``) has 32 outputs of 20 bits.
+Output o feeds lane o/8, slot o mod 8.
+Its select code c (5 bits) chooses input position (o - R/2 + c) mod 32 for c < R.
+A code of R or more gives a zero bin.
+R is the parameter ``SELECT_REACH``, an even value from 24 to 32, and code R/2 is the identity.
+An odd value stops elaboration.
+The value is set from the first synthesis to bring the distributor nearest 22,000 cells, and is read back in the ``ID`` register.
+
+The network is organized by bit plane.
+Plane b (b = 0 to 19) selects bit b of each output from bit b of the 32 input positions, and every plane is driven by the same 32 select codes.
+The twenty planes stand side by side from west to east, each above its own 32 FFT pins.
+The registered codes are decoded to one-hot selects once and shared by all planes.
+
+D1 is not clock gated, because ``fft_valid`` arrives too late at the pin to gate it.
+D2 is gated by the registered valid of D1.
+The valid and start flags are passed to each lane unchanged, one copy for each lane.
+
+Grid map and window commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes select codes and band-edge windows into staging registers, then writes ``CTRL.COMMIT``.
+The commit copies all staging registers into the committed registers in one core cycle.
+A frame is always steered with one map, and its block is correlated with the window that was committed with that map.
+
+The distributor and every lane track frames with the same rule.
+A tracker is idle after reset and after the 64th beat of a frame, and open from a start beat until the 64th beat.
+In every cycle after which the tracker is idle, the distributor loads its active codes from its ``sel`` port register, and each lane loads its write-side window from its ``cfg_window`` port register.
+A frame that starts while the tracker is idle therefore uses the state committed two cycles before its start beat reaches D1.
+A frame that cuts an open frame short keeps the map and window of the frame that it cut.
+The top delays ``cfg_window`` by two more registers than ``sel``, so that each lane, which sees the beat two cycles after D1, takes the same commit for the same frame.
+When a block completes, the lane copies its write-side window into the read-side window, which the band-edge correlator uses for that block.
+
+Seen from software, a commit whose APB write has completed applies to every frame that starts afterwards.
+A frame that starts during the commit's APB transfer takes the old or the new state, never a mixture.
+
+Block buffer
+------------
+
+Each lane has three ``fakeregfile_128x64`` macros, two-port with one write port with a bit mask and one read port, 128 words of 64 bits, behind the wrapper ``trb_sram_2p``.
+They are used side by side as 128 words of 192 bits, which hold two blocks (two halves) of 64 words of 160 bits.
+Each macro holds whole bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bins
+     - Bits used
+   * - 0
+     - 0, 1, 2
+     - 60 of 64
+   * - 1
+     - 3, 4, 5
+     - 60 of 64
+   * - 2
+     - 6, 7
+     - 40 of 64
+
+Bin j of a macro is in bits 20j+19 to 20j.
+The unused bits are masked on every write, and their read value is never used.
+The address is {half, word}, half in bit 6.
+The macro writes on ``wclk`` when ``wen_in`` is high, only the bits whose ``wmask_in`` is high, and reads on ``rclk`` when ``ren_in`` is high, giving the data 218 ps after the edge in its typical view.
+Both macro clocks are driven by the lane clock.
+The macro has only a typical Liberty view, so timing through it is an estimate and carries a 10% derate.
+For power and IR drop each macro is taken as 2 mW.
+
+Write side
+~~~~~~~~~~
+
+The write side counts the beats of the open frame.
+A start beat is written to word 0 of the write half.
+The following valid beats are written to words 1 to 63.
+When the 64th beat is written, the block is complete, the read side is started on that half, and the write half toggles.
+
+Frame errors
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+     - Flag
+   * - a start beat while a frame is open
+     - the open frame is discarded, the new frame is written into the same half from word 0
+     - ``flag_cut``
+   * - a valid beat without start after a complete frame and before the next start
+     - dropped
+     - ``flag_long``
+   * - a valid beat without start before the first start after reset
+     - dropped
+     - ``flag_early``
+
+Each flag is a one-cycle strobe of the lane, one for each offending beat.
+The top keeps each as a sticky bit in ``FRAME_ERR``.
+
+Read side
+~~~~~~~~~
+
+The read sequencer reads natural word m = 0 to 63 at address {read half, r(m)} on consecutive cycles, starting at S+1 (R1).
+The read data register (R2) sits at the macro pins.
+``out_valid`` is high for the 64 words, and ``out_start`` with word 0.
+
+Ramp generator
+--------------
+
+Timing word
+~~~~~~~~~~~
+
+The timing word T is 16 bits, two's complement.
+It stands for τ = T / 2^16 turns per bin, and wraps modulo one turn per bin.
+Changing τ by one turn per bin changes every phase by whole turns, so wrapping is exact.
+
+The lane registers ``timing_word`` at its pin every cycle (the pending register).
+At the ramp start S of each block, the active register loads the pending register.
+A block is therefore rotated with one timing word, the newest that reached the pending register before its ramp started.
+
+Phase and phasor
+~~~~~~~~~~~~~~~~
+
+The phase of natural bin k (0 to 511) is φ(k) = -τ·(k - 256) turns, so the ramp is centred on the subcarrier and a timing change does not move its mean phase.
+In integers, with k = 8m + s:
+
+- B(m) = 8·T·(m - 32) mod 2^16, the base phase of word m, one 6-bit by 16-bit multiply,
+- P(k) = -(B(m) + s·T) mod 2^16, in units of 2^-16 turn,
+- idx(k) = ((P(k) + 32) mod 2^16) >> 6, a 10-bit table index in units of 1/1024 turn.
+
+The quarter-wave table Q has 257 entries, Q[i] = floor(512·sin(2π·i/1024) + 0.5) for i = 0 to 256, so that both ends of a quadrant are exact (Q[0] = 0, Q[256] = 512).
+With q = idx >> 8 and f = idx mod 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cosine C
+     - sine S
+   * - 0
+     - Q[256 - f]
+     - Q[f]
+   * - 1
+     - -Q[f]
+     - Q[256 - f]
+   * - 2
+     - -Q[256 - f]
+     - -Q[f]
+   * - 3
+     - Q[f]
+     - -Q[256 - f]
+
+Phasor components are signed 11-bit values with 512 as unity.
+A zero timing word gives (512, 0) for every bin.
+
+Ramp pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - S+m
+     - word index m (the active word at S)
+   * - S+m+1
+     - base phase B(m), and the eight multiples s·T
+   * - S+m+2
+     - phase adders, table address and quadrant
+   * - S+m+3
+     - phasor register (C, S) of the eight bins of word m
+
+Rotator
+-------
+
+Each of the eight rotators (``trb_rotator``) multiplies a bin x = (xI, xQ) by its phasor (C, S):
+
+- yI = sat10((xI·C - xQ·S + 256) >> 9),
+- yQ = sat10((xI·S + xQ·C + 256) >> 9),
+
+where >> is an arithmetic shift and sat10 limits to -512 to 511.
+X1 registers the four products, X2 the sum and the difference, X3 the rounded and saturated result.
+With (C, S) = (512, 0) every bin passes unchanged.
+Saturation is reached only with phasors of magnitude above 512 (for example C = S = 362 rounds up to 512.0) and bins near full scale.
+
+Band-edge correlator
+--------------------
+
+The correlator (``trb_band_edge``) works on the rotated words as they leave X3, with the read-side window of the block.
+The window has a start word a and a gap g in words.
+The correlator stores the four lower-edge words a to a+3 (32 bins) and multiplies each stored bin k with bin k + 8g of words a+g to a+g+3:
+
+e_sum = Σ Im{Y[k]·conj(Y[k+8g])} = Σ (Y_Q[k]·Y_I[k+8g] - Y_I[k]·Y_Q[k+8g]),
+
+over the 32 pairs, accumulated exactly in 26 bits.
+A window is valid when g ≥ 1 and a + g + 3 ≤ 59, so the last upper word is word 59 at the latest.
+The register file refuses an invalid window.
+
+The error of the block is e = sat16(e_sum >> 8), a signed 16-bit value.
+It leaves on ``ted_value`` with a one-cycle ``ted_valid`` at edge S+70, one cycle after the block's last word is in X3 (S+69).
+
+Sign.
+An input delay gives bin k a phase slope, and the ramp subtracts τ from that slope.
+With the band edges correlated (Y[k+8g] a positive multiple of Y[k] when timing is right), a residual τ larger than the true slope gives e > 0.
+So a positive error means τ is too large, and the loop subtracts.
+
+Loop filter
+-----------
+
+The top has one loop filter (``trb_loop_filter``) for each lane.
+It holds an integrator I (24 bits, signed, saturating) and a timing accumulator A (24 bits, two's complement, wrapping).
+The timing word is T = A >> 8 (A's bits 23 to 8).
+The gains Kp and Ki are 12-bit unsigned values from ``GAIN_n``.
+
+For each ``ted_valid`` of its lane while the loop is enabled, with the captured error e:
+
+- p = (Kp·e) >> 6,
+- q = (Ki·e) >> 12,
+- I ← sat24(I + q),
+- u = sat24(p + I), with the new I,
+- A ← (A - u) mod 2^24,
+
+where >> is an arithmetic shift and sat24 limits to -2^23 to 2^23 - 1.
+The accumulator wraps modulo one turn per bin, so a constant sampling-clock offset is followed for any length of time.
+Only the integrator saturates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the block's last word in X3
+     - Level
+     - Register
+   * - 0
+     - lane
+     - last word in X3 (the band-edge sum is complete)
+   * - 1
+     - lane
+     - ``ted_value`` and ``ted_valid``
+   * - 2
+     - top
+     - error capture
+   * - 3, 4
+     - top
+     - gain multiplies, two stages
+   * - 5
+     - top
+     - integrator I and filter output u
+   * - 6
+     - top
+     - timing accumulator A
+   * - 7
+     - top
+     - ``timing_word`` output register
+   * - 8
+     - lane
+     - pending timing word register
+   * - 9
+     - lane
+     - active timing word register (the ramp start S of a block that uses the update)
+   * - 10
+     - lane
+     - base phase
+   * - 11
+     - lane
+     - phase adders and table address
+   * - 12
+     - lane
+     - phasor register of word 0
+
+While the loop is disabled, errors are ignored and I and A hold.
+A write of ``TIMING_n`` sets A to the written word times 256 and clears I.
+If the filter updates in the same cycle, the write wins and that update is lost.
+
+Lock detector
+~~~~~~~~~~~~~
+
+For each captured error while the loop is enabled, a 4-bit count is incremented (saturating at 15) when \|e\| ≤ ``LOCK_THRESH``, and cleared otherwise.
+The lane is locked while the count is 8 or more.
+Disabling the loop clears the count.
+
+Timing word application
+-----------------------
+
+Let S_n be the ramp start of block n.
+Its last word is in X3 at S_n + 69, and the updated timing word is in the lane's pending register after edge S_n + 77.
+A later block n' uses the update exactly when S_n' ≥ S_n + 78.
+
+With back-to-back frames S_n+1 = S_n + 64, so the error of block n takes effect in block n+2.
+When the completion of frame n+1 is delayed by G idle cycles, S_n+1 = S_n + 64 + G, and block n+1 uses the update when G ≥ 14.
+
+Loop latency
+~~~~~~~~~~~~
+
+The loop latency is the number of cycles from the block's last rotated word in X3 to the phasor register of word 0 of the first block that uses the updated word, in the case where that block's ramp starts as early as the update allows.
+It is 12 cycles, and the bound is 18.
+
+The testbench measures it at the ports.
+It runs two frames with the loop enabled, delays the completion of the second by G idle cycles for G = 0, 1, 2 and so on, and finds the smallest G_min at which the second block is rotated with the updated word.
+The latency is (64 + G_min) - 69 + 3 = G_min - 2 cycles, from the depths above (last word in X3 at S + 69, phasor of word 0 at S + 3).
+The bench prints it as ``FIGURE loop_latency_cycles``.
+
+Throughput
+~~~~~~~~~~
+
+Each lane returns 8 bins a cycle in steady state with back-to-back frames, and the four lanes 32 bins a cycle.
+The bench counts valid words at the four lane outputs over whole block periods and prints ``FIGURE bins_per_cycle``.
+
+Register file
+-------------
+
+The register file (``trb_regs``) is in the core domain.
+The register map is in the interface document.
+Staging registers (grid map and windows) take effect only on a commit.
+Gains, loop enables and the lock threshold take effect at the next error.
+Frame error flags are sticky, set by the lanes and cleared by writing 1.
+A flag that is set in the same cycle as its clear stays set.
+
+APB and the clock crossing
+--------------------------
+
+``trb_apb_bridge`` is an APB slave on ``pclk``.
+In the access phase of a transfer it captures address, direction and write data in hold registers and raises a request.
+The request crosses into the core domain through a two-flop synchronizer (``trb_sync2``).
+The core half performs the access in one core cycle, holds the read data and an error bit, and raises an acknowledge, which crosses back through another two-flop synchronizer.
+The bridge then captures the read data and the error bit into ``pclk`` registers, drives ``apb_pready`` high for one cycle with them, and drops the request.
+The core drops the acknowledge once it sees the request low.
+The bridge accepts no new transfer until it sees the acknowledge low.
+Address, write data, read data and the error bit are held stable by their sender until the other side acknowledges, so they cross as qualified data.
+
+An access takes 4 to 6 ``pclk`` cycles in its access phase.
+``apb_pslverr`` is high for an unmapped address, for a write of an invalid window, and while the core is in reset.
+Writes to read-only registers are ignored and complete normally.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain.
+Both assert asynchronously and are released through ``trb_reset_sync`` in their own domain, two flops deep.
+Inside, resets are synchronous and pipelined.
+The top registers its core reset once, and each partition registers its reset input once more.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset returns the datapath, the register file and the loop filters to their defaults and drops every output valid.
+The block buffer contents are not reset and are never read before they are written.
+A frame cut by the reset is discarded.
+Input beats sampled by the first 4 clock edges after ``rst_n`` rises are ignored, and beats from the 6th edge on are accepted; the 5th depends on the synchronizer.
+A frame whose start beat is ignored in this way is dropped, and its later beats count as beats before the first start.
+
+The core half of the APB handshake (acknowledge, read data hold register and error bit) is reset only while its synchronized request is low.
+A request that is pending or arrives while the core is in reset is answered with the acknowledge and the error bit set, and read data zero.
+A transfer cut by ``rst_n`` therefore ends either normally, with the data read before the reset, or with ``apb_pslverr`` high, depending on the cycle.
+It never ends normally with cleared data.
+An APB transfer whose setup phase begins after ``rst_n`` has risen ends normally, because the core leaves reset within 4 core cycles, well inside one ``pclk`` period.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset returns the bridge's ``pclk`` half to idle and leaves the datapath and the configuration untouched.
+``apb_pready`` is low while the bridge is in reset.
+A transfer cut by ``presetn`` is abandoned.
+A write whose request had reached the core may have taken effect, and a read has no effect.
+A transfer in the access phase when the bridge leaves reset is held with wait states and then performed normally.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``rst_n``
+     - 16 ``clk`` cycles (14.3 ns)
+     - synchronizer 2, top and partition reset registers 2, deepest synchronous pipeline cleared behind them 7, with margin
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - synchronizer 2, bridge registers 1, with one cycle of margin
+
+The two resets may be asserted together, in any order, each at least its minimum length.
+At power-up both resets must be applied.
+A reset of one domain alone leaves the other domain's state as it was.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``.
+In ``shift``, ``clk`` and ``pclk`` run at 100 MHz with ``scan_en`` and ``test_mode`` high.
+Every flop is a scan flop except the reset synchronizers, which ``test_mode`` bypasses.
+The kit has no scan flop with an asynchronous reset, so every other flop uses a synchronous reset.
+
+Chains stay within one level and one clock, are stitched by placement, and never end on a synchronizer's first stage.
+Each lane has 4 chains, the distributor 2, and the top 2 on ``clk`` and 1 on ``pclk``, 21 at the top's ports.
+
+Clock gates (``trb_clock_gate``) wrap the kit's ICG cell, with ``scan_en`` on its test enable.
+Valid gates the distributor's D2 and the lane's datapath registers, the window gates the band-edge store, ``ted_valid`` gates the loop filter, and the write decode gates the register file.
+The local reset is part of every gate's enable, so a gated register resets even when no valid, strobe or write comes.
+Status registers that hardware sets are enabled by their set conditions as well as by the write decode.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Drives
+   * - ``clk``
+     - ``clk``, south edge
+     - 1.125 GHz
+     - every datapath flop, the register file, the macros
+   * - ``pclk``
+     - ``pclk``, east edge
+     - 100 MHz
+     - the APB half of ``trb_apb_bridge``
+
+The only crossings are the request and acknowledge synchronizers, the qualified address, data and error bits, and the two reset synchronizers.
