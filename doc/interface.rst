@@ -408,8 +408,8 @@ Requests that meet
      - Outcome
    * - write of ``FRAME_ERR`` in the cycle that a lane sets the same flag
      - the flag stays set
-   * - write of ``TIMING_n`` in the cycle that the loop filter updates
-     - the write wins, the update is lost
+   * - write of ``TIMING_n`` while an error is in the loop filter pipeline
+     - the order is free; write ``TIMING_n`` with the loop disabled
    * - write of ``GAIN_n``, ``LOOP_n`` or ``LOCK_THRESH`` while an error is in the filter pipeline
      - the order is free: that error uses the old or the new value
    * - write of a staging register during a frame

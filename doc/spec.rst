@@ -239,6 +239,7 @@ Frame errors
      - ``flag_early``
 
 Each flag is a one-cycle strobe of the lane, one for each offending beat.
+The sticky bit in ``FRAME_ERR`` is set within 8 cycles of the offending beat at the pins.
 The top keeps each as a sticky bit in ``FRAME_ERR``.
 
 Read side
@@ -325,7 +326,7 @@ Each of the eight rotators (``trb_rotator``) multiplies a bin x = (xI, xQ) by it
 where >> is an arithmetic shift and sat10 limits to -512 to 511.
 X1 registers the four products, X2 the sum and the difference, X3 the rounded and saturated result.
 With (C, S) = (512, 0) every bin passes unchanged.
-Saturation is reached only with phasors of magnitude above 512 (for example C = S = 362 rounds up to 512.0) and bins near full scale.
+Saturation is reached when the rotated value leaves the 10-bit range, for example a bin of (-512, 0) turned by a half turn, or a full-scale corner bin turned by 45 degrees.
 
 Band-edge correlator
 --------------------
@@ -342,6 +343,12 @@ The register file refuses an invalid window.
 
 The error of the block is e = sat16(e_sum >> 8), a signed 16-bit value.
 It leaves on ``ted_value`` with a one-cycle ``ted_valid`` at edge S+70, one cycle after the block's last word is in X3 (S+69).
+
+The correlator takes the block's window from the read-side window register when word 0 of the block is in X3 (S+6), and keeps it for the whole block.
+The next block's completion can copy a new window into the read-side register at S+64, while words 58 and 59 of the current block are still in the rotators.
+
+The band-edge detector is periodic in the residual: with a gap of g words, residuals that differ by 1/(8g) turn per bin (65536/(8g) LSB of T, 146 LSB at g = 56) give the same error.
+The loop captures offsets of about half that period, and an offset beyond it can settle one period away.
 
 Sign.
 An input delay gives bin k a phase slope, and the ramp subtracts τ from that slope.
@@ -413,7 +420,7 @@ Only the integrator saturates.
 
 While the loop is disabled, errors are ignored and I and A hold.
 A write of ``TIMING_n`` sets A to the written word times 256 and clears I.
-If the filter updates in the same cycle, the write wins and that update is lost.
+If the write meets an error in the filter pipeline (edges 2 to 6 of the table above), the order is free, so software writes ``TIMING_n`` with the loop disabled.
 
 Lock detector
 ~~~~~~~~~~~~~
