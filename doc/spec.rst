@@ -470,7 +470,8 @@ APB and the clock crossing
 --------------------------
 
 ``trb_apb_bridge`` is an APB slave on ``pclk``.
-In the access phase of a transfer it captures address, direction and write data in hold registers and raises a request.
+At the end of the setup phase of a transfer it captures address, direction and write data in hold registers and raises a request.
+The APB protocol guarantees that an access phase follows every setup phase, so the request can start one ``pclk`` cycle early.
 The request crosses into the core domain through a two-flop synchronizer (``trb_sync2``).
 The core half performs the access in one core cycle, holds the read data and an error bit, and raises an acknowledge, which crosses back through another two-flop synchronizer.
 The bridge then captures the read data and the error bit into ``pclk`` registers, drives ``apb_pready`` high for one cycle with them, and drops the request.

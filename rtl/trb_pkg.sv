@@ -1,0 +1,7 @@
+// Pilaster-TRB shared parameters
+package trb_pkg;
+
+  // Distributor select reach, even, 24 to 32
+  localparam int SELECT_REACH = 32;
+
+endpackage
