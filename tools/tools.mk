@@ -1,0 +1,20 @@
+# Tool command lines of the flow
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+STAGE_KEY = $(SYNTH_VERSION) $(PNR_VERSION)
+
+# synthesis at the slow corner; the script takes its inputs from SYNTH_*
+SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_OUT=$(BUILD_DIR) SYNTH_REPORTS=$(REPORT_DIR) THREADS=$(THREADS) \
+	gatesyn $(CURDIR)/tools/synth.tcl
+
+# place and route, one Tcl stage script a call
+PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# equivalence of the last netlist with the RTL
+EQUIVALENCE_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" LIB_FILES="$(CELL_LIBS)" MACRO_LIB_FILES="$(MACRO_LIBS)" \
+	NETLIST=$(EQ_NETLIST) STAGES=$(BUILD_DIR)/stages THREADS=$(THREADS) BUDGET=1800 \
+	SCAN_ENABLE=scan_en SCAN_OUT=$(SCAN_OUT_PORT) CLOCKS="$(CLOCKS)" \
+	bash $(CURDIR)/tools/equivalence.sh $(BUILD_DIR)/equivalence
