@@ -1,0 +1,95 @@
+# Floorplan: die, rows and tracks
+
+source $::env(FLOW_DIR)/common/load.tcl
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_libraries
+read_verilog $build/1_synth.v
+link_design $::env(TOP)
+read_constraints
+
+# measure the netlist
+set db [ord::get_db]
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {[regexp $scan_plain $name]} {
+    set twin [$db findMaster [regsub $scan_plain $name $scan_twin]]
+    set scan_area [expr {$scan_area + [master_area $twin] - $area}]
+  }
+}
+
+# The core keeps a margin above and below, so that the outer supply rails,
+# which are centred on the row edges, stay inside the die
+set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+
+# Size the width for the target utilization at the fixed height. Taps are
+# counted from the rows, two end caps each and a tap every other spacing in
+# the checkerboard, since they are not placed yet.
+set tap_area [master_area [$db findMaster $tap_master]]
+set width [expr {($cell_area + $scan_area + $macro_area) / ($utilization * $core_height)}]
+set taps [expr {$rows * (2 + floor($width / (2 * $tap_distance)))}]
+set width [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / ($utilization * $core_height)}]
+set grid [expr {8 * $site_width}]
+set width [expr {ceil($width / $grid) * $grid}]
+
+# a level whose outline the top fixes gives its width
+if {[info exists die_width] && $die_width ne ""} {
+  puts [format "floorplan: width %.3f um for the target, %.3f um given" $width $die_width]
+  set width $die_width
+}
+puts [format "floorplan: cells %.1f um2, scan twins %.1f, taps %.1f, macros %.1f" \
+  $cell_area $scan_area [expr {$taps * $tap_area}] $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, %d rows" $width $die_height $rows]
+
+initialize_floorplan -site $site -die_area [list 0 0 $width $die_height] \
+  -core_area [list 0 $core_margin $width [expr {$core_margin + $core_height}]]
+source $tracks_file
+
+# Pass the outline, strap places and ports to the pin planner
+set dbu [$block getDbUnitsPerMicron]
+set json [open $build/2_floorplan.json w]
+puts $json "{"
+puts $json [format {  "die": [0, 0, %.3f, %.3f],} $width $die_height]
+puts $json [format {  "core": [0, %.3f, %.3f, %.3f],} $core_margin $width [expr {$core_margin + $core_height}]]
+if {![info exists pin_layers]} {
+  set pin_layers [list north $pin_layer south $pin_layer]
+}
+set layers {}
+dict for {side name} $pin_layers {
+  set layer [[$db getTech] findLayer $name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set pattern [$grid getGridPatternX 0]
+  } else {
+    set pattern [$grid getGridPatternY 0]
+  }
+  lappend layers [format {"%s": {"layer": "%s", "origin": %.4f, "pitch": %.4f, "width": %.4f}} $side $name \
+    [expr {[lindex $pattern 0] / double($dbu)}] [expr {[lindex $pattern 2] / double($dbu)}] [expr {[$layer getWidth] / double($dbu)}]]
+}
+puts $json "  \"edges\": {[join $layers {, }]},"
+puts $json "  \"pin_length\": $pin_length, \"pin_clearance\": $pin_clearance,"
+puts $json "  \"straps\": {\"layer\": \"$strap_layer\", \"offset\": $strap_offset, \"pitch\": $strap_pitch, \"width\": $strap_width, \"spacing\": $strap_spacing},"
+set ports {}
+foreach bterm [$block getBTerms] {
+  lappend ports "\"[$bterm getName]\""
+}
+puts $json "  \"ports\": \[[join $ports {, }]\]"
+puts $json "}"
+close $json
+
+report_stage 2_floorplan
+save_stage 2_floorplan
