@@ -152,11 +152,13 @@ A code of R or more gives a zero bin.
 R is the parameter ``SELECT_REACH``, an even value from 24 to 32, and code R/2 is the identity.
 An odd value stops elaboration.
 The value is set from the first synthesis to bring the distributor nearest 22,000 cells, and is read back in the ``ID`` register.
+It is 26, which gives 22,045 cells at synthesis (24 gives 18,845, 28 gives 20,725, 30 gives 22,745 and 32 gives 25,585 with the same network).
 
 The network is organized by bit plane.
 Plane b (b = 0 to 19) selects bit b of each output from bit b of the 32 input positions, and every plane is driven by the same 32 select codes.
 The twenty planes stand side by side from west to east, each above its own 32 FFT pins.
-The registered codes are decoded to one-hot selects once and shared by all planes.
+Each plane decodes the registered codes itself, so that only the 160 code bits run along the strip.
+A one-hot decode shared by all planes would carry 1,024 select lines across the whole strip, more than the 640 bits that the bit-plane order keeps local, and it did not route.
 
 D1 is not clock gated, because ``fft_valid`` arrives too late at the pin to gate it.
 D2 is gated by the registered valid of D1.

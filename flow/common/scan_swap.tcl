@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
       [$scan_flop findITerm [[$iterm getMTerm] getName]] connect $net
     }
   }
+  # keep the flop in its placement region
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $flop_name
   [$scan_flop findITerm $scan_enable_pin] connect $enable

@@ -1,0 +1,28 @@
+# Distributor congestion check
+
+source $::env(FLOW_DIR)/common/load.tcl
+open_stage 9_dplace
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route the placed strip once. The router lists every gcell that is short of
+# tracks in the congestion report and writes none when no gcell is, so any
+# entry fails the check.
+set congestion $reports/10_groute_congestion.rpt
+file delete -force $congestion
+tee -file $reports/10_groute.rpt [list global_route -allow_congestion -congestion_report_file $congestion -verbose]
+if {![file exists $congestion]} {
+  close [open $congestion w]
+}
+
+set crowded 0
+set handle [open $congestion]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr crowded
+  }
+}
+close $handle
+puts "groute: $crowded crowded gcells, report in $congestion"
+if {$crowded > 0} {
+  error "groute: the distributor does not route without overflow"
+}

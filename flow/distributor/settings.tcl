@@ -1,0 +1,48 @@
+# Distributor layout settings
+
+# floorplan
+# The strip spans the lane row above it, so its height is set for the
+# target utilization at that width.
+set utilization 0.50
+set die_height 19.71
+set core_margin 0.27
+set signal_layers M2-M6
+set clock_layers M2-M6
+
+# no macros, so rows run the whole width
+set macro_halo {0 0}
+
+# power grid: M5 straps under M6 straps, which are the supply pins
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+set supply_layer M6
+set supply_width 0.288
+set supply_spacing 0.096
+set supply_pitch 5.13
+set supply_offset 2.229
+
+# pins
+set pin_layers {north M5 south M5}
+set pin_length 0.3
+set pin_clearance 0.1
+
+# taps
+set tap_distance 25
+
+# placement
+set place_density 0.58
+
+# rows of the bands that hold each plane's input and output registers
+set plane_band_rows 6
+
+# scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# chains of each clock and their port bits
+set scan_chains {clk {0 1}}
+set scan_exclude {}
+set scan_not_last {}
