@@ -5,7 +5,7 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 STAGE_KEY = $(SYNTH_VERSION) $(PNR_VERSION)
 
 # synthesis at the slow corner; the script takes its inputs from SYNTH_*
-SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
+SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC_FILE) \
 	SYNTH_LIBS="$(LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_OUT=$(BUILD_DIR) SYNTH_REPORTS=$(REPORT_DIR) THREADS=$(THREADS) \
 	gatesyn $(CURDIR)/tools/synth.tcl
