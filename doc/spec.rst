@@ -573,3 +573,232 @@ Clocks and crossings
      - the APB half of ``trb_apb_bridge``
 
 The only crossings are the request and acknowledge synchronizers, the qualified address, data and error bits, and the two reset synchronizers.
+
+Floorplan of revision A0
+------------------------
+
+The floorplan follows the data flow from the FFT pins on the south edge to the lane outputs on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Lower left corner (x, y, um)
+     - Size (um)
+   * - die
+     - (0, 0)
+     - 333.936 x 160.92
+   * - distributor
+     - (7.776, 2.97)
+     - 277.776 x 19.71
+   * - loop filter strip, each filter under its lane
+     - (3.024, 22.68)
+     - 289.0 x 11.34
+   * - lanes 0 to 3, west to east
+     - (3.024 + 74.736 N, 34.02)
+     - 64.8 x 119.5
+   * - output staging strip, each group under its lane's pins
+     - (3.024, 153.52)
+     - 289.0 x 7.4
+   * - control column, east tenth
+     - (300.564, 0.27)
+     - 33.4 x 160.4
+
+Sizes
+~~~~~
+
+The lane holds 2,953 um2 of cells at synthesis, 224 um2 more after the scan swap, 39 um2 of taps and three macros of 281 um2.
+At the target of 53% this needs 7,700 um2 of core.
+The lane keeps the plan's width of 64.8 um, so that four lanes with 9.9 um channels end at x = 292.0, and is 119.5 um tall.
+The distributor holds 2,529 um2 of cells, 118 um2 more after the scan swap, and 16 um2 of taps, which at 50% needs 5,330 um2.
+It spans the lane row at 277.8 um, so it is 19.71 um tall, and its planes end at x = 270, above the last FFT pin.
+
+The die height is the sum of a 2.7 um south margin, the distributor, the loop filter strip, the lane row and the staging strip.
+The width follows from revision B0: at 0.9 of the width, B0 must keep 7.6 um east of lane 3 for the control column, and its east tenth must begin east of the last north or south pin at x = 270.
+The smallest width on the 0.432 um grid that meets both is 333.936 um, which puts B0's east tenth at x = 270.488.
+The outline is 2.08:1, a little squarer than the plan's 2.2:1, because the lanes grew in height instead of width.
+Every top area without logic is at most 12 um wide in both revisions: the widest is a 9.9 um channel between lanes.
+The corner east of the distributor holds part of lane 3's loop filter, so that it is no plain area.
+
+Pins
+~~~~
+
+``fft_*`` and ``clk`` lie on the south edge from x = 8.0 to 270.0 in bit-plane order, each above the distributor pin it feeds.
+``laneN_*`` lie on the north edge above lane N, lane 3's between x = 228.3 and 270.0.
+No north or south pin lies east of x = 270, so none is in B0's east tenth, and no pin is on the west edge.
+APB, scan, test, reset and ``pclk`` pins lie on the east edge.
+
+Each lane has its macros in a column against its west edge in orientation MY, so that their pins face east, with about 3.4 um between them.
+Its inputs, the timing word, the window, the flags and the scan ports are on its south edge, its outputs on its north edge, and its clock at the centre of its south edge.
+The distributor's inputs are on its south edge and its outputs, select codes, clock, reset and scan ports on its north edge, its clock at the centre.
+
+Power and clock structure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has M1 and M2 rails, M4 to M5 connections to the macros' rails, and M5 straps at a 1.488 um pitch, which are its supply pins.
+The distributor has rails, M5 straps and M6 straps, which are its supply pins.
+The top has rails in its own strips, M6 straps over the lanes joining the lanes' M5 pins, M7 straps over the whole die joining the distributor's M6 pins and the strips, and an M8 and M9 mesh over the whole die.
+The static drop of 3% is shared as 2.0% for the top and 1.0% inside each partition.
+
+The top's clock tree runs from the ``clk`` pin north through the loop filter strip to each lane's clock pin, to the distributor's clock pin and to the top's own sinks, balanced against the insertion delay that the partitions' views report.
+Inside a lane the macros' clock pins hang on their own leaf of the register tree, launched about 25 ps early, because every macro input needs 50 ps of hold.
+
+Revision B0
+~~~~~~~~~~~
+
+In revision B0 the east boundary moves to x = 300.542.
+The partitions, the loop filter and staging strips and every north, south and west pin stay where they are.
+The control column moves into the east end of the loop filter and staging strips and the 8.5 um margin east of lane 3, and the east pins move with the boundary.
+
+Port budgets
+------------
+
+Every partition port is driven or captured by a flop beside its pin.
+A partition's port budget is therefore the top wire between the two partitions plus the other side's clock-to-output or setup.
+Budgets count from the mean clock arrival at the level's own registers, as the constraints set them with ``at_mean_arrival``.
+Times are at the slow corner with the 5% derate, in ps.
+
+Components
+~~~~~~~~~~
+
+The components were measured in the static timer on a scan flop (``SDFHx1``, LVT), the kit's port buffer (``BUFx4``) and top wires on M6 and M7 with the platform's resistance and capacitance (12.2 ohm/um, 0.165 fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - Measured
+     - Budget
+   * - clock to pin: flop and port buffer of the driving level
+     - 86 to 99
+     - 150
+   * - pin to flop: port buffer and setup of the receiving level
+     - 54 to 91
+     - 150
+   * - wire across the lane row, up to 330 um (D2 to L1, ``sel``, ``cfg_window``, ``flag_*``, ``rst_n``)
+     - 96 to 103 for 290 um
+     - 300
+   * - wire into the loop filter strip under a lane, up to 60 um (``ted_*``, ``timing_word``)
+     - 17
+     - 100
+   * - wire to the output staging strip, a few um (O1 to S1)
+     - under 5
+     - 50
+
+The pin-to-flop figure of 91 ps is for the 210 ps slew at the end of an unbuffered 290 um wire.
+The wire across the lane row gets three times its measured delay, because the top can place repeaters only in its strips and channels and the route over the lanes may detour.
+Note that the control column holds the register file, so ``sel``, ``cfg_window`` and ``flag_*`` cross the lane row like the bins.
+
+An input delay is the clock to pin plus the wire, and an output delay is the wire plus the pin to flop.
+For the longest crossing, D2 to L1, the three budgets add up to 600 ps against 862 ps of the cycle after uncertainty.
+The remaining 262 ps cover the clock skew between partitions.
+The input of the FFT bus takes the specification's 580 ps at the top pin, plus 50 ps for the pin's driver and the short wire to the top's port buffer.
+The driving cell in the distributor's constraints stands for that port buffer.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Other side
+     - Lane
+     - Distributor
+   * - ``in_*``
+     - lane: distributor D2; distributor: top FFT pins
+     - input 450
+     - input 630
+   * - ``out_*``
+     - lane: top S1; distributor: lane L1
+     - output 200
+     - output 450
+   * - ``rst_n``
+     - top core reset register
+     - input 450
+     - input 450
+   * - ``sel``
+     - top register file
+     - 
+     - input 450
+   * - ``cfg_window``
+     - top register file
+     - input 450
+     - 
+   * - ``flag_*``
+     - top register file
+     - output 450
+     - 
+   * - ``timing_word``
+     - top loop filter
+     - input 250
+     - 
+   * - ``ted_*``
+     - top loop filter
+     - output 250
+     - 
+   * - ``scan_en``, ``scan_in`` in ``func``
+     - top scan pins
+     - input 500
+     - input 500
+   * - ``scan_out`` in ``func``
+     - top scan pins
+     - output 500
+     - output 500
+   * - ``scan_en``, ``scan_in`` in ``shift``
+     - tester, through the top
+     - input 3300
+     - input 3300
+   * - ``scan_out`` in ``shift``
+     - tester, through the top
+     - output 3300
+     - output 3300
+
+The scan budgets are the top's scan budget plus the wire across the lane row.
+In ``shift`` the functional ports keep their ``func`` budgets in ps, because the logic outside them is the same.
+The partitions' sign-off configurations hold these figures as limits, so a change to the constraints can't loosen them.
+
+Top ports
+~~~~~~~~~
+
+The specification's limits give the budgets of ``fft_*`` (input 580), ``laneN_*`` (output 400) and ``apb_*`` (input 4000, output 4500 on ``pclk``) in ``func``.
+The scan ports and every port in ``shift`` have these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - input 200
+     - input 3000
+   * - ``scan_out``
+     - output 200
+     - output 3000
+   * - ``fft_*``, ``laneN_*``, ``apb_*``
+     - the limits
+     - as in ``func``
+
+In ``shift`` a tester at 100 MHz drives the scan inputs 2.5 ns after the clock edge and strobes the outputs 2.5 ns before the next one, each with 0.5 ns of skew.
+In ``func`` the scan ports are quiet, but the kit's scan flop checks its scan input whatever its enable holds, so these paths are timed at the core period.
+The chip's test logic drives them from a flop beside the block's pin, so their budget is a clock to pin and a short wire (200 ps).
+Bits 0 to 19 of ``scan_in`` and ``scan_out`` are timed on ``clk`` and bit 20 on ``pclk``.
+``scan_en`` and ``test_mode`` reach both clock domains and have a delay on each clock.
+
+Minimum delays are 0 at every port.
+The earliest change is taken at the mean clock arrival, so each level repairs hold at its own port flops and leaves the other side's clock-to-output as margin for the top's clock skew.
+
+Modes and exceptions
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off modes hold ``scan_en`` and ``test_mode`` by case analysis, at 0 in ``func`` and at 1 in ``shift``.
+The layout flow's constraints leave both free with the ``func`` budgets, so that the shift paths are timed and get hold repair.
+``rst_n`` and ``presetn`` are asynchronous at the top pins.
+Each is bounded to 888.8 ps by a maximum delay that ignores clock latency, and its hold check is dropped.
+The APB crossing is bounded the same way in both directions.
+A held transfer is used at the earliest two cycles of the receiving clock after its request or acknowledge reaches the first synchronizer stage, so one core period leaves at least one cycle of margin.
+The partitions have no exception but the case analysis.
+
+To write a partition's timing views, set the Tcl variable ``omit_driving_cell`` to 1 before you read its constraints.
+The view would otherwise count the clock port's driving cell into every arc, and the top would count it again.

@@ -1,0 +1,43 @@
+# Distributor timing for the layout flow
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 888.8 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+# Timing views are written with omit_driving_cell set, because the view would
+# otherwise count the driver into every arc and the top counts it again.
+if {![info exists ::omit_driving_cell] || !$::omit_driving_cell} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# FFT bus, 580 ps late at the top pins
+set_input_delay {*}$outside -max 630 [get_ports {in_data[*] in_valid in_start}]
+set_input_delay {*}$outside -min 0 [get_ports {in_data[*] in_valid in_start}]
+
+# Bins to the lanes
+set_output_delay {*}$outside -max 450 [get_ports {out_data[*] out_valid[*] out_start[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_data[*] out_valid[*] out_start[*]}]
+
+# Register file and reset from the top
+set_input_delay {*}$outside -max 450 [get_ports {sel[*] rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {sel[*] rst_n}]
+
+# Scan
+# The scan enable is left free here, so that the layout times the shift paths and repairs their hold.
+set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,129 @@
+# Timing recovery bank top level
+include = "signoff/top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top/shift.sdc"]
+
+# Port budgets that the limits leave open
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["fft_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.58]
+
+[[timing.port]]
+name = ["lane*"]
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+# Hardened partitions, with views from their own builds
+[[macro]]
+name = "trb_lane"
+lef = "build/lane/views/trb_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/trb_lane_SS.lib", typical = "build/lane/views/trb_lane_TT.lib", fast = "build/lane/views/trb_lane_FF.lib" }
+report = "build/signoff/lane/report.json"
+
+[[macro]]
+name = "trb_distributor"
+lef = "build/distributor/views/trb_distributor.lef"
+gds = "build/distributor/final.gds"
+lib = { slow = "build/distributor/views/trb_distributor_SS.lib", typical = "build/distributor/views/trb_distributor_TT.lib", fast = "build/distributor/views/trb_distributor_FF.lib" }
+report = "build/signoff/distributor/report.json"
+
+# Block buffer macro inside each lane
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/fakeregfile_128x64.sv"]
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode takes both resets straight from the pins past their synchronizers, and the tester holds them inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through u_apb_reset_sync"
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request$*"]
+reason = "the APB request enters the core through the two flops of u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge$*"]
+reason = "the core's acknowledge returns through the two flops of u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write$*", "u_apb_bridge.address*", "u_apb_bridge.write_data*"]
+gated_by = ["u_apb_bridge.u_request_sync.sync_out*"]
+reason = "the bridge holds the transfer from the request until the acknowledge returns, and the core reads it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.read_hold*", "u_apb_bridge.error_hold*"]
+gated_by = ["u_apb_bridge.u_acknowledge_sync.sync_out*"]
+reason = "the core holds the response until the request falls, and the bridge samples it only once the synchronized acknowledge is high"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains to the scan ports, whose outputs the RTL ties low"
+
+# Power of the workload run
+[power]
+mode = "func"
