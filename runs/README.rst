@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something.
+Slack figures are at the slow corner in func unless a row says otherwise, in ps.
+Overflow is the count of crowded gcells at global route, and DRC the router's violations after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - d315295
+     - lane
+     - detailed placement
+     - +15.4
+     - 0
+     - not repaired
+     - 0 (trial route)
+     - not routed
+     - 7,743.6 die, 53.8%
+     - placement.rst
+   * - f27bab7
+     - distributor
+     - global route
+     - +72.4
+     - 0
+     - not repaired
+     - 8,980
+     - not routed
+     - 4,521.3 die, 57.4%
+     - distributor_congestion.rst
+   * - 89bcdf4
+     - distributor
+     - global route
+     - +78.0
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     - 5,474.9 die, 51.0%
+     - distributor_congestion.rst
+   * - f27bab7
+     - top
+     - detailed placement
+     - -45.3
+     - -209.3
+     - not repaired
+     - not routed
+     - not routed
+     - 50,757 die
+     - top_accumulator.rst
+   * - 89bcdf4
+     - top
+     - detailed placement
+     - -78.2
+     - -1,783.1
+     - not repaired
+     - not routed
+     - not routed
+     - 53,737 die
+     - top_accumulator.rst
+   * - 6e5cdfd
+     - top
+     - detailed placement
+     - +26.1
+     - 0
+     - not repaired
+     - 0 (trial route)
+     - not routed
+     - 53,737 die
+     - placement.rst
