@@ -12,11 +12,20 @@ REPORT_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
 FLOW_DIR = $(CURDIR)/flow
 SDC_FILE ?= $(CURDIR)/constraints/$(LEVEL)/flow.sdc
+# Synthesis comes before the scan swap, so it is timed in func mode, with the
+# scan enable and test mode held at 0 as sign-off holds them
+FUNC_SDC_FILE ?= $(CURDIR)/constraints/$(LEVEL)/func.sdc
 
 # sources of the level as the design file lists them
-DESIGN_FILE = $(CURDIR)/designs/$(LEVEL).json
-RTL_FILES ?= $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c \
-	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE)))
+DESIGN_FILE = $(or $(DESIGN_FILE_$(LEVEL)),$(CURDIR)/designs/$(LEVEL).json)
+RTL_FILES ?= $(or $(RTL_FILES_$(LEVEL)),$(addprefix $(CURDIR)/,$(shell $(PYTHON) -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))))
+
+# The top's design holds the whole RTL, but the top synthesizes only its own
+# modules, because the partitions come in as macros
+DESIGN_FILE_top = $(CURDIR)/design.json
+RTL_FILES_top = $(addprefix $(CURDIR)/rtl/,trb_pkg.sv trb_clock_gate.sv trb_sync2.sv trb_reset_sync.sv \
+	trb_loop_filter.sv trb_output_stage.sv trb_apb_bridge.sv trb_regs.sv trb_top.sv)
 
 # kit views at the slow corner, LVT first
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -29,11 +38,43 @@ TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # macros of each level
 MACROS_lane = fakeregfile_128x64
 MACROS = $(MACROS_$(LEVEL))
-MACRO_LIBS ?= $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-MACRO_LEFS ?= $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS ?= $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) $(call partition_views,_SS.lib)
+MACRO_LEFS ?= $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(call partition_views,.lef)
+
+# The top's partitions are macros too. The top's settings choose their views,
+# those of the placed partitions until the routed ones exist.
+PARTITIONS_top = lane distributor
+PARTITIONS = $(PARTITIONS_$(LEVEL))
+PARTITION_VIEWS := $(shell sed -n 's/^set partition_views //p' $(FLOW_DIR)/$(LEVEL)/settings.tcl 2>/dev/null)
+partition_views = $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/$(PARTITION_VIEWS)/trb_$(level)$(1))
+PARTITION_VIEW_FILES = $(call partition_views,_SS.lib) $(call partition_views,.lef)
+VIEW_TARGET_views_placed = placed_views
+VIEW_TARGET_views = views
+ifneq ($(PARTITIONS),)
+MACRO_LIBS_TYPICAL = $(call partition_views,_TT.lib)
+MACRO_LIBS_FAST = $(call partition_views,_FF.lib)
+endif
 
 LIB_FILES = $(CELL_LIBS) $(MACRO_LIBS)
 LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# kit views at the fast and typical corners, for the clock tree, routing and
+# the timing views. A macro with one view only gives it at every corner.
+corner_libs = $(foreach vt,$(VTS),$(foreach kind,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))
+MACRO_LIBS_FAST ?= $(MACRO_LIBS)
+MACRO_LIBS_TYPICAL ?= $(MACRO_LIBS)
+LIB_FILES_FAST = $(call corner_libs,FF) $(MACRO_LIBS_FAST)
+LIB_FILES_TYPICAL = $(call corner_libs,TT) $(MACRO_LIBS_TYPICAL)
+
+# cell layouts for the GDS, and the macros that the kit ships without one
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_GDS ?=
+GDS_ALLOW_EMPTY_lane = fakeregfile_128x64
+GDS_ALLOW_EMPTY ?= $(GDS_ALLOW_EMPTY_$(LEVEL))
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the Python that has the layout editor's module
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # DFFHQx4 has no scan twin. Scan flops and clock gates come only from the
 # RTL and the scan swap, so synthesis may not pick them.
@@ -47,7 +88,7 @@ CLOCKS = $(or $(CLOCKS_$(LEVEL)),clk)
 SDC_HELPER_DIR = /opt/signoff
 
 export LEVEL TOP THREADS BUILD_DIR REPORT_DIR FLOW_DIR PLATFORM_DIR SDC_FILE
-export LIB_FILES LEF_FILES DONT_USE
+export LIB_FILES LEF_FILES DONT_USE LIB_FILES_FAST LIB_FILES_TYPICAL
 
 include tools/tools.mk
 
@@ -55,7 +96,9 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .ONESHELL:
 .PHONY: synth floorplan pins macros pdn taps scan_swap gplace dplace \
-	checks equivalence ci ci-lane picture run clean
+	cts grt drt gds views handoff routed_picture \
+	checks equivalence ci ci-lane picture run clean \
+	placed_views groute congestion_picture timing_func
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -79,7 +122,7 @@ echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
 COMMON = $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/report.tcl \
-	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE)
+	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE) $(PARTITION_VIEW_FILES)
 LEVEL_FILE = $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1).*)
 
 # $(1) stage script, $(2) stage
@@ -87,9 +130,9 @@ define layout
 $(PNR) $(FLOW_DIR)/common/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
-synth:
-	$(call stage_begin,1_synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk \
-		$(FLOW_DIR)/common/netlist_report.tcl $(FLOW_DIR)/common/report.tcl,$(BUILD_DIR)/1_synth.v)
+synth: $(PARTITION_VIEW_FILES)
+	$(call stage_begin,1_synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILE) $(FUNC_SDC_FILE) tools/synth.tcl tools/tools.mk \
+		$(FLOW_DIR)/common/netlist_report.tcl $(FLOW_DIR)/common/report.tcl $(PARTITION_VIEW_FILES),$(BUILD_DIR)/1_synth.v)
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
 	$(PNR) $(FLOW_DIR)/common/netlist_report.tcl 2>&1 | tee -a $(LOG_DIR)/1_synth.log
 	$(call stage_end,1_synth)
@@ -143,11 +186,66 @@ dplace: gplace
 	$(call layout,dplace,9_dplace)
 	$(call stage_end,9_dplace)
 
+# Clock tree with port buffers and the macros' own clock leaves, then
+# repair at the slow and fast corners
+cts: dplace
+	$(call stage_begin,11_cts,$(BUILD_DIR)/9_dplace.odb $(COMMON) \
+		$(FLOW_DIR)/common/cts.tcl,$(BUILD_DIR)/11_cts.odb)
+	$(call layout,cts,11_cts)
+	$(call stage_end,11_cts)
+
+# Global route after the tree, with repair on its wires and its congestion
+# map. It fails on overflow or timing far from met, so that detailed routing
+# never starts from either.
+grt: cts
+	$(call stage_begin,12_grt,$(BUILD_DIR)/11_cts.odb $(COMMON) \
+		$(FLOW_DIR)/common/grt.tcl $(FLOW_DIR)/common/congestion_map.py,$(BUILD_DIR)/12_grt.odb)
+	$(call layout,grt,12_grt)
+	$(PYTHON) $(FLOW_DIR)/common/congestion_map.py $(BUILD_DIR)/12_grt.def $(REPORT_DIR)/12_grt.guide \
+		$(REPORT_DIR)/12_grt_route.rpt $(REPORT_DIR)/12_grt_congestion.rpt $(REPORT_DIR)/12_grt_congestion.png \
+		2>&1 | tee -a $(LOG_DIR)/12_grt.log
+	$(call stage_end,12_grt)
+
+# detailed route, fill and the final database, DEF, netlist and parasitics
+drt: grt
+	$(call stage_begin,13_drt,$(BUILD_DIR)/12_grt.odb $(COMMON) \
+		$(FLOW_DIR)/common/drt.tcl,$(BUILD_DIR)/final.odb)
+	$(call layout,drt,13_drt)
+	$(call stage_end,13_drt)
+
+gds: drt
+	$(call stage_begin,14_gds,$(BUILD_DIR)/final.def $(FLOW_DIR)/common/gds_merge.py $(KLAYOUT_TECH) \
+		$(CELL_GDS) $(MACRO_GDS),$(BUILD_DIR)/final.gds)
+	$(LAYOUT_PYTHON) $(FLOW_DIR)/common/gds_merge.py --tech $(KLAYOUT_TECH) --def $(BUILD_DIR)/final.def \
+		--top $(TOP) --allow-empty "$(GDS_ALLOW_EMPTY)" --out $(BUILD_DIR)/final.gds \
+		$(addprefix --lef ,$(LEF_FILES)) $(CELL_GDS) $(MACRO_GDS) 2>&1 | tee $(LOG_DIR)/14_gds.log
+	$(call stage_end,14_gds)
+
+# Abstract and timing views of a hardened level, for the level above it. Each
+# corner is written in a session of its own, with only its libraries loaded.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SDC ?= $(CURDIR)/constraints/$(LEVEL)/func.sdc
+VIEW_CORNERS = SS:LIB_FILES TT:LIB_FILES_TYPICAL FF:LIB_FILES_FAST
+views: drt
+	$(call stage_begin,15_views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(VIEW_SDC) $(COMMON) \
+		$(FLOW_DIR)/common/views.tcl,$(VIEW_DIR)/$(TOP)_FF.lib)
+	rm -f $(LOG_DIR)/15_views.log
+	for view in $(VIEW_CORNERS); do
+	  VIEW_CORNER=$${view%%:*} VIEW_LIBS=$${view#*:} VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    $(PNR) $(FLOW_DIR)/common/views.tcl 2>&1 | tee -a $(LOG_DIR)/15_views.log
+	done
+	$(call stage_end,15_views)
+
+# what the level above takes from a routed level
+handoff: gds views
+
 # CI: the flow through global placement, its checks and the netlist's proof
 CHECK_DB ?= $(BUILD_DIR)/8_gplace.odb
+CHECK_DEF ?= $(CHECK_DB:.odb=.def)
 checks: gplace
 	mkdir -p $(LOG_DIR)
 	CHECK_DB=$(CHECK_DB) $(PNR) $(FLOW_DIR)/common/checks.tcl 2>&1 | tee $(LOG_DIR)/checks.log
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(CHECK_DEF) --lef $(LEF_FILES) 2>&1 | tee -a $(LOG_DIR)/checks.log
 
 EQ_NETLIST ?= $(BUILD_DIR)/8_gplace.v
 equivalence: gplace
@@ -163,12 +261,60 @@ ci: checks equivalence
 ci-lane:
 	$(MAKE) LEVEL=lane ci
 
+# Timing and abstract views of a placed partition, which the top reads until
+# the routed views exist. Each corner is written in a session of its own.
+PLACED_VIEW_DIR = $(BUILD_DIR)/views_placed
+placed_views: dplace
+	$(call stage_begin,placed_views,$(BUILD_DIR)/9_dplace.odb $(COMMON) \
+		$(FLOW_DIR)/top/partition_views.tcl,$(PLACED_VIEW_DIR)/$(TOP).lef)
+	rm -f $(LOG_DIR)/placed_views.log
+	for view in $(VIEW_CORNERS); do
+	  VIEW_CORNER=$${view%%:*} VIEW_LIBS=$${view#*:} VIEW_STAGE=9_dplace VIEW_DIR=$(PLACED_VIEW_DIR) \
+	    $(PNR) $(FLOW_DIR)/top/partition_views.tcl 2>&1 | tee -a $(LOG_DIR)/placed_views.log
+	done
+	$(call stage_end,placed_views)
+
+# The views that the top reads are built at their partition's own level
+partition_of = $(lastword $(subst /, ,$(dir $(patsubst %/,%,$(dir $(1))))))
+$(PARTITION_VIEW_FILES):
+	@echo "make: no $@, build it with make LEVEL=$(call partition_of,$@) $(VIEW_TARGET_$(PARTITION_VIEWS))" >&2
+	exit 1
+
+# Global route of the placed level, which fails on any crowded gcell, with
+# its congestion map
+groute: dplace
+	$(call stage_begin,10_groute,$(BUILD_DIR)/9_dplace.odb $(COMMON) $(FLOW_DIR)/common/groute.tcl \
+		$(FLOW_DIR)/common/congestion_map.py,$(REPORT_DIR)/10_groute_congestion.png)
+	$(call layout,groute,10_groute)
+	$(PYTHON) $(FLOW_DIR)/common/congestion_map.py $(BUILD_DIR)/9_dplace.def $(REPORT_DIR)/10_groute.guide \
+		$(REPORT_DIR)/10_groute.rpt $(REPORT_DIR)/10_groute_congestion.rpt $(REPORT_DIR)/10_groute_congestion.png \
+		2>&1 | tee -a $(LOG_DIR)/10_groute.log
+	$(call stage_end,10_groute)
+
+CONGESTION_PICTURE ?= $(CURDIR)/runs/$(LEVEL)_congestion.png
+congestion_picture: groute
+	mkdir -p $(dir $(CONGESTION_PICTURE))
+	cp $(REPORT_DIR)/10_groute_congestion.png $(CONGESTION_PICTURE)
+
+# Placed timing in func mode at the slow corner
+timing_func: dplace
+	mkdir -p $(LOG_DIR)
+	TIMING_STAGE=9_dplace FUNC_SDC_FILE=$(FUNC_SDC_FILE) $(PNR) $(FLOW_DIR)/common/timing_func.tcl 2>&1 \
+		| tee $(LOG_DIR)/timing_func.log
+
 # placed layout as a picture
 PICTURE ?= $(CURDIR)/runs/$(LEVEL)_placed.png
 picture: dplace
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE) DEF_FILE=$(BUILD_DIR)/9_dplace.def \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+
+# routed layout as a picture
+ROUTED_PICTURE ?= $(CURDIR)/runs/$(LEVEL)_routed.png
+routed_picture: drt
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(BUILD_DIR)/final.def \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
 
 clean:
 	rm -rf $(BUILD_DIR)

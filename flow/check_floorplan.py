@@ -140,8 +140,9 @@ def read_def(path):
         design["wires"] += [(name, layer) for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", rest)]
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
     if section:
-        for match in re.finditer(r"^\s+- (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section.group(1), re.M):
-            design["regions"][match.group(1)] = [float(v) / units for v in match.groups()[1:]]
+        for match in re.finditer(r"^\s+- (\S+)((?: \( \S+ \S+ \))+)", section.group(1), re.M):
+            corners = [float(v) / units for v in re.findall(r"[-\d.]+", match.group(2))]
+            design["regions"][match.group(1)] = [corners[i:i + 4] for i in range(0, len(corners), 4)]
     return design
 
 
@@ -512,7 +513,7 @@ def check_top(design, masters, settings, components, macros, faults):
     if side > PLAIN_WIDTH:
         found.append(f"A0 has a plain area {side:.2f} um wide near ({at[0]:.1f}, {at[1]:.1f})")
     regions = design["regions"]
-    strips = [r for n, r in regions.items() if n.startswith(("loop_filter", "output_stage"))]
+    strips = [b for n, boxes in regions.items() if n.startswith(("loop_filter", "output_stage")) for b in boxes]
     if not strips:
         found.append("the design has no strip regions")
     row_east = max(b[2] for b in lane_boxes)

@@ -36,20 +36,21 @@ foreach inst [$block getInsts] {
 set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 
-# Size the width for the target utilization at the fixed height. Taps are
-# counted from the rows, two end caps each and a tap every other spacing in
-# the checkerboard, since they are not placed yet.
+# Size the width for the target utilization at the fixed height, unless the
+# settings give the width. Taps are counted from the rows, two end caps each
+# and a tap every other spacing in the checkerboard, since they are not
+# placed yet.
 set tap_area [master_area [$db findMaster $tap_master]]
-set width [expr {($cell_area + $scan_area + $macro_area) / ($utilization * $core_height)}]
-set taps [expr {$rows * (2 + floor($width / (2 * $tap_distance)))}]
-set width [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / ($utilization * $core_height)}]
-set grid [expr {8 * $site_width}]
-set width [expr {ceil($width / $grid) * $grid}]
-
-# a level whose outline the top fixes gives its width
 if {[info exists die_width] && $die_width ne ""} {
-  puts [format "floorplan: width %.3f um for the target, %.3f um given" $width $die_width]
   set width $die_width
+  set taps [expr {$rows * (2 + floor($width / (2 * $tap_distance)))}]
+  puts [format "floorplan: width %.3f um given" $width]
+} else {
+  set width [expr {($cell_area + $scan_area + $macro_area) / ($utilization * $core_height)}]
+  set taps [expr {$rows * (2 + floor($width / (2 * $tap_distance)))}]
+  set width [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / ($utilization * $core_height)}]
+  set grid [expr {8 * $site_width}]
+  set width [expr {ceil($width / $grid) * $grid}]
 }
 puts [format "floorplan: cells %.1f um2, scan twins %.1f, taps %.1f, macros %.1f" \
   $cell_area $scan_area [expr {$taps * $tap_area}] $macro_area]

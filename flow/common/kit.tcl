@@ -28,3 +28,18 @@ set scan_enable_fanout 32
 
 # pins that a clock passes through in gates and buffers
 set clock_through_pins {CLK A}
+
+# port buffers
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffer_pattern {^BUFx}
+
+# clock tree cells of the base flavour
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# extraction rules, one model for every corner
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fill with plain fillers only. Decap cells added after routing can break
+# the spacing to the wires.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -14,16 +14,31 @@ proc read_libraries {} {
   }
 }
 
+# libraries of each named corner, under its name
+array set corner_libraries {slow LIB_FILES typical LIB_FILES_TYPICAL fast LIB_FILES_FAST}
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env($::corner_libraries($corner)) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::rc_file
   set_dont_use $::env(DONT_USE)
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners {}}} {
   puts "layout: reading $name"
   read_db $::build/$name.odb
-  read_libraries
+  if {[llength $corners] > 0} {
+    read_corners $corners
+  } else {
+    read_libraries
+  }
   read_constraints
 }
 

@@ -34,6 +34,9 @@ proc cell_summary {} {
       dict set summary tap_area [expr {[dict get $summary tap_area] + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     dict incr summary cells
     dict set summary cell_area [expr {[dict get $summary cell_area] + $area}]
     set vt [vt_of $name]
@@ -46,7 +49,9 @@ proc cell_summary {} {
   return $summary
 }
 
-proc report_stage {name {placed 0}} {
+# Wires are estimated from the placement unless the caller names the
+# parasitics that it has already given the timer
+proc report_stage {name {placed 0} {wires ""}} {
   set file $::reports/$name.rpt
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -114,10 +119,15 @@ proc report_stage {name {placed 0}} {
   }
 
   # timing at the slow corner
-  if {$placed} {
-    estimate_parasitics -placement
+  if {$wires eq ""} {
+    if {$placed} {
+      estimate_parasitics -placement
+      set wires "placement wires"
+    } else {
+      set wires "no wires"
+    }
   }
-  puts $out "\n== $name: timing, slow corner, [expr {$placed ? {placement wires} : {no wires}}]"
+  puts $out "\n== $name: timing, slow corner, $wires"
   puts $out [format "wns %.1f" [sta::worst_slack -max]]
   puts $out [format "tns %.1f" [sta::total_negative_slack -max]]
   close $out
@@ -131,4 +141,192 @@ proc report_stage {name {placed 0}} {
   if {$share > $::slvt_limit} {
     puts [format "layout: WARNING %s has %.1f %% SLVT cells, over the limit of %s %%" $name $share $::slvt_limit]
   }
+}
+
+# Setup and hold at each corner of the session
+proc report_corners {name} {
+  set out [open $::reports/$name.rpt a]
+  puts $out "\n== $name: timing by corner (ps)"
+  puts $out [format "%-8s %10s %10s %10s %10s" corner "setup wns" "setup tns" "hold wns" "hold tns"]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set line [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    puts $out $line
+    puts "layout: $name $line"
+  }
+  close $out
+}
+
+# mean of the early and late arrival of the rising clock edge at a pin
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Register clock pins of a clock, without macros and clock gates, which are
+# no leaves of the tree
+proc register_clock_pins {clock} {
+  set blocks {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend blocks [$master getName]
+      }
+    }
+  }
+  set sinks {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_lib_cells -of_objects [$pin instance]] name]
+    if {$master in $blocks || [string match ICG* $master]} {
+      continue
+    }
+    lappend sinks $pin
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / max([llength $pins], 1)}]
+}
+
+# insertion delay and skew at the registers of each clock and corner
+proc report_clock_tree {name} {
+  set out [open $::reports/$name.rpt a]
+  puts $out "\n== $name: clock tree at the registers (ps)"
+  puts $out [format "%-8s %-8s %6s %8s %8s %8s %8s" clock corner sinks min mean max spread]
+  set gates 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr gates
+    } elseif {[string match clkbuf_* [$inst getName]] || [string match clkleaf_* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  foreach clock [all_clocks] {
+    set sinks [register_clock_pins [get_name $clock]]
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      set times [lsort -real [lmap pin $sinks {clock_arrival $pin $corner}]]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set means([get_name $clock],$corner) $mean
+      set line [format "%-8s %-8s %6d %8.1f %8.1f %8.1f %8.1f" [get_name $clock] $corner [llength $times] \
+        [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+      puts $out $line
+      puts "layout: $name clock $line"
+    }
+  }
+  puts $out "tree buffers $buffers, clock gates $gates"
+
+  # how far each macro's clock pins lead the registers of their clock
+  if {[info exists ::macro_clock_pins]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pins [lmap pin $::macro_clock_pins {sta::db_to_sta_pin [$inst findITerm $pin]}]
+      set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+      set line [format "%-44s" [$inst getName]]
+      foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set arrival [mean_arrival $pins $corner]
+        append line [format "  %s %.1f ps, %.1f ahead" $corner $arrival [expr {$means($clock,$corner) - $arrival}]]
+      }
+      puts $out $line
+      puts "layout: $name macro clock $line"
+    }
+  }
+  close $out
+  foreach scene [sta::scenes] {
+    foreach kind {-setup -hold} {
+      report_clock_skew $kind -scenes [$scene name] -digits 1 >> $::reports/$name.rpt
+    }
+  }
+}
+
+# Hold buffers by the pin that their chain ends on: macro inputs, scan
+# inputs of registers, data inputs of registers or gates, output ports
+proc report_hold_buffers {name} {
+  set block [ord::get_db_block]
+  set kinds [dict create]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    incr total
+    # follow the chain of hold buffers to its end
+    set current $inst
+    while 1 {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![regexp {^hold[0-9]+$} [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set current [[lindex $loads 0] getInst]
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set kind "output port"
+    } elseif {[llength $loads] == 0} {
+      set kind "no load"
+    } else {
+      set load [lindex $loads 0]
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock]} {
+        set kind "macro input"
+      } elseif {[[$load getMTerm] getName] eq $::scan_data_pin && [regexp $::scan_flop [$master getName]]} {
+        set kind "scan input"
+      } else {
+        set kind "register or gate input"
+      }
+    }
+    dict incr kinds $kind
+  }
+  set out [open $::reports/$name.rpt a]
+  puts $out "\n== $name: hold buffers by the pin their chain ends on"
+  puts $out "total $total"
+  dict for {kind count} $kinds {
+    puts $out [format "%-24s %6d" $kind $count]
+  }
+  close $out
+  puts "layout: $name hold buffers $total, [join [lmap {kind count} $kinds {format {%s %d} $kind $count}] {, }]"
+}
+
+# Markers of a router's report, one for each violation. The global router
+# writes no report when nothing is crowded, so only there may it be missing.
+proc count_markers {report {missing_ok 0}} {
+  if {![file exists $report]} {
+    if {$missing_ok} {
+      return 0
+    }
+    error "no report $report"
+  }
+  set count 0
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
 }

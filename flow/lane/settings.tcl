@@ -39,3 +39,42 @@ set scan_out_port scan_out
 set scan_chains {clk {0 1 2 3}}
 set scan_exclude {}
 set scan_not_last {}
+
+# clock tree
+# Estimate clock wires on M5, where the trunks go, rather than on the
+# platform's average, which is nearly three times as resistive
+set clock_wire_layer M5
+# No skew on purpose, so that repair keeps the tree as built and the macro
+# leaves keep their lead
+set clock_max_skew 0
+
+# macro clock leaves
+# The macro clock pins hang on a leaf of their own, launched this many ps
+# ahead of the registers at the fast corner, because every macro input needs
+# 50 ps of hold there. A leaf is fed from a tree net within the given um of
+# the pins whose driver arrives up to the given ps ahead of the aim, and the
+# closest few are tried. The two pins of a macro take 50 fF, so the leaf
+# buffer is one of the larger sizes, with a slew at the slow corner (ps)
+# that keeps the pins within sign-off's 60 ps at typical.
+set macro_clock_pins {wclk rclk}
+set macro_clock_corner fast
+set macro_clock_advance 25
+set macro_clock_near 45
+set macro_clock_reach 70
+set macro_clock_tries 8
+set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_clock_slew 50
+
+# repair after the tree, in ps
+# The hold margin covers the step from estimates to extraction and leaves
+# about 5 ps at the fast corner for the top's flat timing
+set setup_margin 0
+set hold_margin 8
+
+# routing
+# Detailed routing starts only from a global route whose setup slack at the
+# slow corner (ps) is above this floor, a hundredth of the period
+set route_setup_floor -9
+# Routed timing is repaired again where setup misses or hold falls below
+# this floor (ps), which is left for the top's flat timing
+set hold_floor 6

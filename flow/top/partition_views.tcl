@@ -9,7 +9,7 @@ file mkdir $views
 # Load one corner only. With several loaded, every view gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
 read_db $build/$::env(VIEW_STAGE).odb
-foreach lib $::env(VIEW_LIBS) {
+foreach lib $::env($::env(VIEW_LIBS)) {
   read_liberty $lib
 }
 
@@ -24,7 +24,7 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$c
 puts "views: wrote $views/${top}_$corner.lib"
 
 # The abstract blocks every layer that the partition routes on
-if {$corner eq "slow"} {
+if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
   puts "views: wrote $views/$top.lef"
 }

@@ -2,27 +2,29 @@
 
 # floorplan
 # The height holds the core margins, a south margin of 2.70 um, the
-# distributor (15.93), the loop filter strip (11.34), the lane row (119.5)
+# distributor (19.71), the loop filter strip (11.34), the lane row (119.5)
 # and the output staging strip (7.13). The width follows from the lane row
 # (4 lanes of 64.8 um at a pitch of 74.736 um from x = 3.024, so it ends at
 # 292.032): revision B0, at 0.9 of the width, must keep 7.6 um east of it,
 # and B0's east tenth must begin east of the last north or south pin at
 # x = 270, so at least 333.334. At 333.936, on the 0.432 um grid, the tenth
-# begins at 270.488.
+# begins at 270.488. The outline is 2.08:1.
 set die_width 333.936
-set die_height 157.14
+set die_height 160.92
 set core_margin 0.27
-# The width is given, so the utilization only sizes the width that the
-# floorplan reports beside it
-set utilization 0.6
 set signal_layers M2-M7
 set clock_layers M2-M7
 
 # partitions, lower left corners on the site and track grids
-set lane_origin {3.024 30.24}
+# The distributor's planes end 262 um east of its west edge, at the top's
+# last FFT pin (x = 270).
+set lane_origin {3.024 34.02}
 set lane_channel 10.0
 set distributor_origin {7.776 2.97}
 set macro_halo {1.08 0.54}
+# views of the partitions that the top reads: views_placed from the placed
+# partitions, views once they are routed
+set partition_views views_placed
 
 # Revision B0 takes the east tenth off the die. It keeps this much room east
 # of lane 3, where the control logic moves in B0.
