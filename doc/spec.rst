@@ -472,8 +472,7 @@ APB and the clock crossing
 --------------------------
 
 ``trb_apb_bridge`` is an APB slave on ``pclk``.
-At the end of the setup phase of a transfer it captures address, direction and write data in hold registers and raises a request.
-The APB protocol guarantees that an access phase follows every setup phase, so the request can start one ``pclk`` cycle early.
+At the first edge of the access phase of a transfer it captures address, direction and write data in hold registers and raises a request.
 The request crosses into the core domain through a two-flop synchronizer (``trb_sync2``).
 The core half performs the access in one core cycle, holds the read data and an error bit, and raises an acknowledge, which crosses back through another two-flop synchronizer.
 The bridge then captures the read data and the error bit into ``pclk`` registers, drives ``apb_pready`` high for one cycle with them, and drops the request.
@@ -504,6 +503,7 @@ A frame whose start beat is ignored in this way is dropped, and its later beats 
 
 The core half of the APB handshake (acknowledge, read data hold register and error bit) is reset only while its synchronized request is low.
 A request that is pending or arrives while the core is in reset is answered with the acknowledge and the error bit set, and read data zero.
+A transfer is cut by ``rst_n`` when ``rst_n`` is low at any time from the first edge of its access phase to its completion.
 A transfer cut by ``rst_n`` therefore ends either normally, with the data read before the reset, or with ``apb_pslverr`` high, depending on the cycle.
 It never ends normally with cleared data.
 An APB transfer whose setup phase begins after ``rst_n`` has risen ends normally, because the core leaves reset within 4 core cycles, well inside one ``pclk`` period.

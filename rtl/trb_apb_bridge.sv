@@ -32,9 +32,8 @@ module trb_apb_bridge (
   logic [31:0] read_hold;
   logic        error_hold;
 
-  // Accept a transfer at the end of its setup phase, so that a core reset in any part of it reaches the core
-  // half before the request does. A transfer that finds the last handshake still open is accepted later.
-  assign accept = apb_psel && !apb_pready && !request && !acknowledge_sync;
+  // Accept a transfer in its access phase. A transfer that finds the last handshake still open waits.
+  assign accept = apb_psel && apb_penable && !apb_pready && !request && !acknowledge_sync;
   assign complete = request && acknowledge_sync;
 
   // Hold the transfer for the core

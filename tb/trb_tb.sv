@@ -163,6 +163,8 @@ module trb_tb;
   longint apb_start_edge;
   longint apb_end_edge;
   int apb_access_cycles;
+  real apb_access_time;
+  real core_release_time;
   bit apb_busy;
 
   // Report a mismatch
@@ -663,6 +665,7 @@ module trb_tb;
       status = 1;
     end else begin
       apb_penable = 1;
+      apb_access_time = $realtime + PCLK_PERIOD / 2.0;
       waited = 0;
       forever begin
         @(negedge pclk);
@@ -2080,6 +2083,8 @@ module trb_tb;
     int length;
     int ok_count;
     int error_count_apb;
+    bit cut;
+    logic [31:0] expected;
 
     // Length of a transfer in clk cycles
     write_register(8'h60, 32'h0000_5a5a);
@@ -2110,8 +2115,11 @@ module trb_tb;
             @(negedge clk);
             #(clk_period * 0.3);
             rst_n = 1;
+            core_release_time = $realtime;
           end
         join
+        // A reset that ends before the access phase does not cut the transfer, which then runs after it
+        cut = core_release_time > apb_access_time;
         if (status != 0) begin
           fail($sformatf("reset_apb: transfer with the reset at cycle %0d did not complete", d));
         end else if (error) begin
@@ -2121,8 +2129,12 @@ module trb_tb;
           end
         end else begin
           ok_count++;
-          if ((kind == 0) && (rdata != 32'h0000_5a5a)) begin
-            fail($sformatf("reset_apb: read with the reset at cycle %0d ended OKAY with 0x%08h, expected 0x00005a5a", d, rdata));
+          expected = cut ? 32'h0000_5a5a : 32'h0000_0100;
+          if ((kind == 0) && (rdata != expected)) begin
+            fail($sformatf("reset_apb: read with the reset at cycle %0d (%s) ended OKAY with 0x%08h, expected 0x%08h", d, cut ? "cut" : "before the access", rdata, expected));
+          end
+          if ((kind == 1) && !cut) begin
+            lock_threshold = 32'h1234;
           end
         end
         wait_edges(12);
