@@ -91,6 +91,7 @@ export LEVEL TOP THREADS BUILD_DIR REPORT_DIR FLOW_DIR PLATFORM_DIR SDC_FILE
 export LIB_FILES LEF_FILES DONT_USE LIB_FILES_FAST LIB_FILES_TYPICAL
 
 include tools/tools.mk
+include model/model.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
@@ -98,7 +99,8 @@ SHELL = /bin/bash
 .PHONY: synth floorplan pins macros pdn taps scan_swap gplace dplace \
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence ci ci-lane picture run clean \
-	placed_views groute congestion_picture timing_func
+	placed_views groute congestion_picture timing_func simulate \
+	flat_timing floorplan_final signoff
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -122,7 +124,7 @@ echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
 COMMON = $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/report.tcl \
-	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE) $(PARTITION_VIEW_FILES)
+	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE) $(PARTITION_VIEW_FILES) $(LAYOUT_HOOKS)
 LEVEL_FILE = $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1).*)
 
 # $(1) stage script, $(2) stage
@@ -256,10 +258,29 @@ equivalence: gplace
 	touch $(BUILD_DIR)/10_equivalence.ok
 	$(call stage_end,10_equivalence)
 
-ci: checks equivalence
+# Continuous integration. The function checks of every level, the mutants,
+# the lane's flow through global placement with its checks and its proof,
+# and the early sign-off of every level. The top is synthesized on the
+# views of the placed partitions, which CI builds in a minute.
+CI_OUT = build/signoff_ci
+ci:
+	$(MAKE) model
+	for level in lane distributor top; do
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level
+	done
+	signoff run signoff/top.toml --only mutants -j $(THREADS) --out $(CI_OUT)/mutants
+	$(MAKE) LEVEL=lane ci-level
+	$(MAKE) LEVEL=distributor checks placed_views
+	$(MAKE) LEVEL=lane placed_views
+	$(MAKE) LEVEL=top PARTITION_VIEWS=views_placed synth
+	signoff run signoff/lane.toml --early build/lane/8_gplace.def --out $(CI_OUT)/lane_early
+	signoff run signoff/distributor.toml --early build/distributor/8_gplace.def --out $(CI_OUT)/distributor_early
+	signoff run signoff/top.toml --early build/top/1_synth.v --out $(CI_OUT)/top_early
+
+ci-level: checks equivalence
 
 ci-lane:
-	$(MAKE) LEVEL=lane ci
+	$(MAKE) LEVEL=lane ci-level
 
 # Timing and abstract views of a placed partition, which the top reads until
 # the routed views exist. Each corner is written in a session of its own.
@@ -315,6 +336,67 @@ routed_picture: drt
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(BUILD_DIR)/final.def \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
+
+# simulation of the sources that SIM_LIST names, with SIM_TOP as the bench
+simulate:
+	$(SIM_RUN)
+
+# Flat timing of the routed hierarchy in func mode, setup at the slow corner
+# and hold at the fast one, from each level's netlist and parasitics
+FLAT_DIR = $(CURDIR)/build/checks/flat_timing
+FLAT_MACRO_LIBS = $(foreach macro,$(MACROS_lane),$(LIB_DIR)/$(macro).lib)
+flat_timing:
+	mkdir -p $(FLAT_DIR)
+	FLAT_BUILD=$(CURDIR)/build FLAT_REPORTS=$(FLAT_DIR) \
+		FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" \
+		$(PNR) $(CURDIR)/checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
+
+# floorplan and scan targets held on the routed layout
+floorplan_final:
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(BUILD_DIR)/final.def --lef $(LEF_FILES)
+
+# Sign-off from a clean checkout: every level to GDS, the partitions and
+# their views before the top, the sign-off command on each level in turn,
+# then the project's own checks. Every run and check goes ahead after a
+# miss, and the target fails at the end unless every level gives SIGNOFF
+# PASS and every check passes.
+TOP_PARTITION_VIEWS := $(shell sed -n 's/^set partition_views //p' $(FLOW_DIR)/top/settings.tcl)
+SIGNOFF_RUNS = $(CURDIR)/build/signoff_runs
+SIGNOFF_ARGS ?=
+signoff:
+	for level in lane distributor; do
+	  $(MAKE) --no-print-directory LEVEL=$$level gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS))
+	done
+	$(MAKE) --no-print-directory LEVEL=top gds
+	mkdir -p $(SIGNOFF_RUNS)
+	failed=""
+
+	# sign-off command, one level at a time
+	for level in lane distributor top; do
+	  echo "signoff: signoff run signoff/$$level.toml"
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(SIGNOFF_RUNS)/$$level.log || true
+	  tail -n 1 $(SIGNOFF_RUNS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff:$$level"
+	done
+
+	# own checks of what the command does not measure
+	run_check() {
+	  echo "signoff: $$1"
+	  "$${@:2}" || failed="$$failed $$1"
+	}
+	run_check scan_shift $(PYTHON) checks/scan_shift.py --threads $(THREADS)
+	run_check reset_xcheck $(PYTHON) checks/reset_xcheck.py --threads $(THREADS)
+	run_check flat_timing $(MAKE) --no-print-directory flat_timing
+	run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS)
+	for level in lane distributor top; do
+	  run_check floorplan:$$level $(MAKE) --no-print-directory LEVEL=$$level floorplan_final
+	done
+
+	if [ -n "$$failed" ]; then
+	  echo "signoff: FAIL ($${failed# })"
+	  exit 1
+	fi
+	echo "signoff: PASS, every level signed off and every own check passed"
 
 clean:
 	rm -rf $(BUILD_DIR)
