@@ -20,7 +20,7 @@ The last column names the testbench run, the model check or the run record that 
      - With back-to-back frames the update reached the phasor register at word 18 of the next block, so one block was rotated with two timing words and the switch moved with idle cycles.
      - medium
      - A pending and an active timing word register; the active one loads at each block's ramp start. The specification states the cycle rule S_n' ≥ S_n + 78.
-     - bench run ``test=gaps``; model check of the latency rule
+     - bench runs ``test=timing`` (blocks on both sides of the rule) and ``test=workload`` (the gap sweep G = 0 to 20); model check of the latency rule
    * - DR-2
      - Counted at the ports, the loop took 19 cycles against a bound of 18.
      - medium
@@ -30,7 +30,7 @@ The last column names the testbench run, the model check or the run record that 
      - An accumulator that added the filter output made a positive error grow by half each block.
      - medium
      - τ ← τ - (Kp·e + I), with the sign derived in the specification.
-     - bench run ``test=closed_loop``; model check of the band-edge sign
+     - bench run ``test=loop`` (four offsets, error falls, STATUS reads locked); model check of the band-edge sign
    * - DR-4
      - A fully bit-reversed FFT puts bins 64s + r(t) in one beat, which one read a cycle can't reorder.
      - low
@@ -40,16 +40,16 @@ The last column names the testbench run, the model check or the run record that 
      - Registers behind a valid or write gate got no edge in reset and kept old or unknown values.
      - high
      - The local reset is part of every gate's enable, and status registers are also enabled by their set conditions.
-     - bench run ``test=resets``; four-state reset simulation
+     - bench run ``test=reset_min`` (both resets at minimum length after random traffic, every register read back); the four-state reset simulation
    * - DR-6
      - A core reset between the core's acknowledge and the bridge's second synchronizer stage ended a read as OKAY with zeros.
      - medium
      - The core half of the handshake resets only while its synchronized request is low and answers a request in reset with an error bit that crosses as qualified data.
-     - bench run ``test=apb_reset_sweep``
+     - bench run ``test=reset_apb`` (core reset in every clk cycle of a read and a write, APB reset in every pclk cycle)
    * - DR-7
      - The first floorplan left plain top areas of about 97 by 34 um, over the 12 um channel limit.
      - high
-     - The distributor became a strip under the lane row, with lanes of 65 by 115 um and a die of 334 by 152 um.
+     - The distributor became a strip under the lane row, with lanes 65 um wide. The die is now 333.9 by 160.9 um, with 9.9 um channels.
      - the floorplan check of top areas in A0 and B0
    * - DR-8
      - About 66 output pins of lane 3 lay inside B0's east tenth, where they may not move.
@@ -59,13 +59,13 @@ The last column names the testbench run, the model check or the run record that 
    * - DR-9
      - Three macros of 33.6 um left 0.8 um gaps in a 104 um lane, and the pins face east only in MY.
      - low
-     - A 115 um lane with gaps of about 4 um, macros in MY.
+     - A 119.5 um lane with gaps of about 3.4 um, macros in MY.
      - the floorplan check of macro orientation; sign-off's macro check
    * - DR-10
      - A 256-entry table gave sin(0) = 2 LSB, so a zero timing word changed the bins.
      - low
      - A 257-entry quarter-wave table.
-     - bench run ``test=zero_timing``; model checks at quadrant ends
+     - bench run ``test=timing``; model checks at quadrant ends
    * - DR-11
      - An odd select reach makes the identity code R/2 a fraction.
      - low
@@ -75,27 +75,27 @@ The last column names the testbench run, the model check or the run record that 
      - A distributor ordered by position carries all 640 input bits across every vertical cut, which a 15.5 um strip can't route.
      - high
      - The distributor is built by bit plane, and the crossing to the lanes is done in the top's wiring on M6 and M7.
-     - the distributor's global route and its congestion map in runs/
+     - the distributor's global route with no crowded gcell, record distributor_congestion.rst in runs/
    * - DR-13
      - Every macro input needs 50 ps of hold, which left about -18 ps at 1,728 endpoints with balanced clocks.
      - low
      - The macro clock pins take their own leaf of the lane's register tree, launched about 25 ps early, and the remaining hold buffers are counted in the lane's area.
-     - lane sign-off hold at FF and the hold buffer count in runs/ (after the clock tree is built)
+     - lane sign-off hold at FF (+8.0 ps) and the count of 1,525 hold buffers, record lane_route.rst in runs/
    * - DR-14
      - Gating D1 with ``fft_valid`` from the pin left about 50 ps after the input delay and the gate's setup.
      - low
      - D1 is not gated. Gating starts at D2 with the registered valid.
-     - the distributor's FFT input paths at the slow corner in runs/
+     - the distributor's FFT input paths at the slow corner (+81 ps placed), record placement.rst in runs/
    * - R2-1
      - A saturating timing accumulator reaches its limit after about 25,000 blocks (1.4 ms) under a constant 20 ppm sampling-clock offset, then loses lock.
      - high
      - The accumulator wraps modulo one turn per bin, which changes every phase by whole turns. Only the integrator saturates.
-     - bench run ``test=closed_loop`` (tracking across the wrap); model check of the wrap
+     - bench run ``test=loop`` (tracking across the wrap with no filter saturation); model check of the wrap
    * - R2-2
      - A grid map written in two APB writes during traffic steered blocks with mixed bins, and a window change inside a block corrupted its error.
      - high
      - Maps and windows are written to staging registers and committed together. The distributor and each lane take the committed state only when a frame starts while no frame is open, for the same frame.
-     - bench run ``test=config``; model of the commit rule
+     - bench run ``test=commit`` (8 commits in back-to-back traffic, every block of each transition matched to the old or the new state); model check of the commit rule
    * - R3-1
      - The one-hot decode of the 32 select codes, shared by all 20 planes, ran 1,024 select lines along the whole distributor strip. The placed strip failed global routing with 9,878 crowded gcells (M6 at 124%).
      - high
