@@ -18,3 +18,10 @@ EQUIVALENCE_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" LIB_FILES="$(CELL_LIBS)" M
 	NETLIST=$(EQ_NETLIST) STAGES=$(BUILD_DIR)/stages THREADS=$(THREADS) BUDGET=1800 \
 	SCAN_ENABLE=scan_en SCAN_OUT=$(SCAN_OUT_PORT) CLOCKS="$(CLOCKS)" \
 	bash $(CURDIR)/tools/equivalence.sh $(BUILD_DIR)/equivalence
+
+# simulation in four states, SIM_LIST naming the sources and SIM_TOP the bench
+SIM_RUN = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 -f $(SIM_LIST) --top $(SIM_TOP)
+
+# settings of the layout tool's own, read by every layout stage
+LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
+export LAYOUT_HOOKS
