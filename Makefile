@@ -69,8 +69,10 @@ LIB_FILES_TYPICAL = $(call corner_libs,TT) $(MACRO_LIBS_TYPICAL)
 
 # cell layouts for the GDS, and the macros that the kit ships without one
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-MACRO_GDS ?=
+MACRO_GDS_top = $(foreach level,$(PARTITIONS),$(CURDIR)/build/$(level)/final.gds)
+MACRO_GDS ?= $(MACRO_GDS_$(LEVEL))
 GDS_ALLOW_EMPTY_lane = fakeregfile_128x64
+GDS_ALLOW_EMPTY_top = fakeregfile_128x64
 GDS_ALLOW_EMPTY ?= $(GDS_ALLOW_EMPTY_$(LEVEL))
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # the Python that has the layout editor's module
@@ -100,7 +102,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_final signoff
+	flat_timing floorplan_placed signoff
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -351,9 +353,11 @@ flat_timing:
 		FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" \
 		$(PNR) $(CURDIR)/checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
 
-# floorplan and scan targets held on the routed layout
-floorplan_final:
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(BUILD_DIR)/final.def --lef $(LEF_FILES)
+# Floorplan and scan targets, held on the detailed placement: utilization
+# is a sizing target of the floorplan, and pins, macros and chains don't
+# move after it. The routed figures are recorded by the sign-off runs.
+floorplan_placed:
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(BUILD_DIR)/9_dplace.def --lef $(LEF_FILES)
 
 # Sign-off from a clean checkout: every level to GDS, the partitions and
 # their views before the top, the sign-off command on each level in turn,
@@ -361,7 +365,7 @@ floorplan_final:
 # miss, and the target fails at the end unless every level gives SIGNOFF
 # PASS and every check passes.
 TOP_PARTITION_VIEWS := $(shell sed -n 's/^set partition_views //p' $(FLOW_DIR)/top/settings.tcl)
-SIGNOFF_RUNS = $(CURDIR)/build/signoff_runs
+SIGNOFF_RUNS = $(CURDIR)/build/signoff
 SIGNOFF_ARGS ?=
 signoff:
 	for level in lane distributor; do
@@ -389,7 +393,7 @@ signoff:
 	run_check flat_timing $(MAKE) --no-print-directory flat_timing
 	run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS)
 	for level in lane distributor top; do
-	  run_check floorplan:$$level $(MAKE) --no-print-directory LEVEL=$$level floorplan_final
+	  run_check floorplan:$$level $(MAKE) --no-print-directory LEVEL=$$level floorplan_placed
 	done
 
 	if [ -n "$$failed" ]; then
