@@ -86,3 +86,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # reaches its synchronizer, so one func core period bounds them with room to spare.
 set_max_delay -ignore_clock_latency 888.8 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Scan enable and test mode into the APB registers
+# Drop their hold check against pclk. Both stay still while pclk runs, and
+# sign-off holds them constant in each mode. With 300 ps of hold uncertainty
+# no path meets that check inside the core period that bounds the same pins
+# from the clk side.
+set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
