@@ -10,7 +10,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Give every signal port a buffer of its own beside its pin, where it meets
 # no lone buffer yet, and keep these through repair. Sign-off asks for one
 # at each port, and the level above then sees one known pin load and drive.
-set clock_ports [lmap pin [get_property [all_clocks] sources] {get_full_name $pin}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    lappend clock_ports [get_full_name $pin]
+  }
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -217,7 +222,7 @@ estimate_parasitics -placement
 
 # repair setup, then hold with its margin at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

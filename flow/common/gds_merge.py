@@ -2,8 +2,10 @@
 # GDS of a routed level from its DEF and the cells' layouts
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -47,9 +49,21 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+    # A cell keeps the layout that it got first, so that a partition's GDS
+    # fills its own cell and leaves the kit's cells, which it holds too, as
+    # the kit's GDS drew them
     for path in args.gds:
         print(f"gds: reading {path}")
-        layout.read(path)
+        source = db.Layout()
+        source.read(path)
+        for cell in source.each_cell():
+            existing = layout.cell(cell.name)
+            if existing is not None and not existing.is_empty():
+                cell.clear()
+        with tempfile.TemporaryDirectory() as folder:
+            copy = os.path.join(folder, "cells.gds")
+            source.write(copy)
+            layout.read(copy)
 
     # keep only the tree under the top cell
     merged = db.Layout()

@@ -29,7 +29,7 @@ report_corners 12_grt_unrepaired
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 file delete -force $congestion

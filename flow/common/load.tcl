@@ -29,6 +29,9 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::rc_file
   set_dont_use $::env(DONT_USE)
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+  }
 }
 
 proc open_stage {name {corners {}}} {
@@ -40,6 +43,17 @@ proc open_stage {name {corners {}}} {
     read_libraries
   }
   read_constraints
+}
+
+# Hold repair, with the level's own hold cells free for it alone
+proc repair_hold {args} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold {*}$args
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
 }
 
 proc matches_any {name patterns} {

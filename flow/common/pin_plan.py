@@ -28,11 +28,20 @@ class Plan:
             raise SystemExit(f"pin plan: no port {group}")
         return [port for _, port in sorted(found)]
 
+    def crossed(self, side):
+        """True where straps of a higher layer in the pin's direction drop
+        their vias onto the rails along this edge, through the pin's layer."""
+        def number(layer):
+            return int(re.sub(r"\D", "", layer))
+        pin, strap = number(self.edges[side]["layer"]), number(self.straps["layer"])
+        return side in ("north", "south") and strap > pin and (strap - pin) % 2 == 0
+
     def blocked(self, side, position):
-        """True where a pin would come too near a supply strap of its layer."""
+        """True where a pin would come too near a supply strap of its layer,
+        or too near the vias of a strap above it."""
         edge = self.edges[side]
         straps = self.straps
-        if edge["layer"] != straps["layer"]:
+        if edge["layer"] != straps["layer"] and not self.crossed(side):
             return False
         pair = 2 * straps["width"] + straps["spacing"]
         start = (position - straps["offset"]) % straps["pitch"]

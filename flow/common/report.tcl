@@ -246,6 +246,27 @@ proc report_clock_tree {name} {
       puts "layout: $name macro clock $line"
     }
   }
+
+  # how far each partition's clock pin leads the registers of its clock,
+  # which the partition's own tree then takes up
+  if {[info exists ::partition_clock_pin]} {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+      set iterm [$inst findITerm $::partition_clock_pin]
+      if {![[$inst getMaster] isBlock] || $iterm eq "NULL"} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $iterm]
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      set line [format "%-16s" [$inst getName]]
+      foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set arrival [clock_arrival $pin $corner]
+        append line [format "  %s %.1f ps, %.1f ahead" $corner $arrival [expr {$means($clock,$corner) - $arrival}]]
+      }
+      puts $out $line
+      puts "layout: $name partition clock $line"
+    }
+  }
   close $out
   foreach scene [sta::scenes] {
     foreach kind {-setup -hold} {

@@ -46,3 +46,21 @@ set scan_out_port scan_out
 set scan_chains {clk {0 1}}
 set scan_exclude {}
 set scan_not_last {}
+
+# clock tree
+# Estimate clock wires on M5 rather than on the platform's average, which is
+# nearly three times as resistive
+set clock_wire_layer M5
+set clock_max_skew 0
+
+# repair after the tree, in ps
+set setup_margin 0
+set hold_margin 8
+
+# routing
+# Detailed routing starts only from a global route whose setup slack at the
+# slow corner (ps) is above this floor, a hundredth of the period
+set route_setup_floor -9
+# Routed hold is repaired where it falls below this floor (ps), which is
+# left for the top's flat timing
+set hold_floor 6

@@ -24,7 +24,7 @@ set distributor_origin {7.776 2.97}
 set macro_halo {1.08 0.54}
 # views of the partitions that the top reads: views_placed from the placed
 # partitions, views once they are routed
-set partition_views views_placed
+set partition_views views
 
 # Revision B0 takes the east tenth off the die. It keeps this much room east
 # of lane 3, where the control logic moves in B0.
@@ -56,7 +56,10 @@ set macro_power 0.075
 # pins
 set pin_layers {north M5 south M5 east M4}
 set pin_length 0.3
-set pin_clearance 0.1
+# North and south pins keep clear of the vias that join the M7 straps to
+# the rails of the edge rows. The clearance counts from a strap's centre, so
+# it takes in half the strap's width.
+set pin_clearance 0.4
 # North and south pins stay west of B0's east tenth
 set pin_span {8.0 270.0}
 
@@ -77,3 +80,37 @@ set scan_chains {clk {18 19} pclk {20}}
 # Test mode takes the resets past their synchronizers, so these stay plain
 set scan_exclude {u_core_reset_sync.* u_apb_reset_sync.*}
 set scan_not_last {*_sync.stage1*}
+
+# repair in every stage
+# Repair puts no buffers against crosstalk, which no limit asks for. Over the
+# partitions it buffered 11,000 nets at global route and overflowed the
+# channels.
+set crosstalk_repair 0
+
+# clock tree
+# Estimate clock wires on M7, which with M6 is all that the top may use over
+# the lanes
+set clock_wire_layer M7
+# Bound the skew of the top's own registers. Without a bound the builder
+# left 80 ps between them, and the loop filters' products missed setup by
+# 106 ps.
+set clock_max_skew 20
+# The builder balances each partition's clock pin against the insertion
+# delay of its view. The reports give how far each pin leads the registers.
+set partition_clock_pin clk
+
+# repair after the tree, in ps
+# Hold repair may use the kit's hold cells, which every other step leaves
+# out. Every pclk path carries 300 ps of hold uncertainty, so it needs about
+# 285 ps of delay at FF, which plain buffers give only in long chains.
+set hold_cells {HB*_ASAP7_75t_*}
+set setup_margin 0
+set hold_margin 8
+
+# routing
+# Detailed routing starts only from a global route whose setup slack at the
+# slow corner (ps) is above this floor, a hundredth of the period
+set route_setup_floor -9
+# Routed hold is repaired where it falls below this floor (ps), a few ps for
+# the step to sign-off's extraction
+set hold_floor 3
