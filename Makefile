@@ -102,7 +102,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff
+	flat_timing floorplan_placed signoff small_picture
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -338,6 +338,12 @@ routed_picture: drt
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE=$(ROUTED_PICTURE) DEF_FILE=$(BUILD_DIR)/final.def \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/routed_picture.log
+
+# small routed picture for the README, half a micron a pixel
+SMALL_PICTURE ?= $(CURDIR)/runs/$(LEVEL)_routed_small.png
+small_picture: drt
+	QT_QPA_PLATFORM=offscreen PICTURE=$(SMALL_PICTURE) PICTURE_RESOLUTION=0.5 DEF_FILE=$(BUILD_DIR)/final.def \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/small_picture.log
 
 # simulation of the sources that SIM_LIST names, with SIM_TOP as the bench
 simulate:

@@ -6,8 +6,8 @@ The GDS holds the partitions' own GDS files as cells.
 The top's own views were not built.
 Sign-off's slack, electrical and clocks checks were then run on the routed top.
 
-The run read a layout constraint file with one line more than ``constraints/top/flow.sdc`` (see the hold of the scan enable below), passed as ``SDC_FILE``.
-With the committed file the flow stops at global route on a hold miss that no layout can mend.
+The run read a layout constraint file with one line more than ``constraints/top/flow.sdc`` had then (see the hold of the scan enable below).
+Without that line the flow stops at global route on a hold miss that no layout can mend, and the line was added to ``constraints/top/flow.sdc`` in commit c45e506.
 
 Results by stage
 ----------------

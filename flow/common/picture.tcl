@@ -18,5 +18,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.15 $::env(PICTURE)
+set resolution 0.15
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"
