@@ -11,7 +11,10 @@ BUILD_DIR = $(CURDIR)/build/$(LEVEL)
 REPORT_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
 FLOW_DIR = $(CURDIR)/flow
-SDC_FILE ?= $(CURDIR)/constraints/$(LEVEL)/flow.sdc
+# Set, not defaulted: a sub-make of another level would otherwise inherit the
+# exported file of its parent.
+SDC_FILE = $(CURDIR)/constraints/$(LEVEL)/flow.sdc
+
 # Synthesis comes before the scan swap, so it is timed in func mode, with the
 # scan enable and test mode held at 0 as sign-off holds them
 FUNC_SDC_FILE ?= $(CURDIR)/constraints/$(LEVEL)/func.sdc
