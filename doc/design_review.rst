@@ -99,5 +99,5 @@ The last column names the testbench run, the model check or the run record that 
    * - R3-1
      - The one-hot decode of the 32 select codes, shared by all 20 planes, ran 1,024 select lines along the whole distributor strip. The placed strip failed global routing with 9,878 crowded gcells (M6 at 124%).
      - high
-     - Each plane decodes the 160 code bits itself, in a module of its own that synthesis keeps. SELECT_REACH was then recounted and set to 26.
+     - Each plane decodes the 160 code bits itself, in a module of its own that synthesis keeps. SELECT_REACH was then recounted and set to 28.
      - the distributor's global route with no crowded gcell, recorded in runs/

@@ -152,7 +152,7 @@ A code of R or more gives a zero bin.
 R is the parameter ``SELECT_REACH``, an even value from 24 to 32, and code R/2 is the identity.
 An odd value stops elaboration.
 The value is set from the first synthesis to bring the distributor nearest 22,000 cells, and is read back in the ``ID`` register.
-It is 26, which gives 22,045 cells at synthesis (24 gives 18,845, 28 gives 20,725, 30 gives 22,745 and 32 gives 25,585 with the same network).
+It is 28, which gives 21,733 cells at synthesis (24 gives 21,134, 26 gives 22,977, 30 gives 25,703 and 32 gives 25,838 with the same network).
 
 The network is organized by bit plane.
 Plane b (b = 0 to 19) selects bit b of each output from bit b of the 32 input positions, and every plane is driven by the same 32 select codes.
@@ -610,8 +610,8 @@ Sizes
 The lane holds 2,953 um2 of cells at synthesis, 224 um2 more after the scan swap, 39 um2 of taps and three macros of 281 um2.
 At the target of 53% this needs 7,700 um2 of core.
 The lane keeps the plan's width of 64.8 um, so that four lanes with 9.9 um channels end at x = 292.0, and is 119.5 um tall.
-The distributor holds 2,529 um2 of cells, 118 um2 more after the scan swap, and 16 um2 of taps, which at 50% needs 5,330 um2.
-It spans the lane row at 277.8 um, so it is 19.71 um tall, and its planes end at x = 270, above the last FFT pin.
+The distributor holds 2,552 um2 of cells at synthesis, 118 um2 more after the scan swap, and 15 um2 of taps, which at 50% needs 5,370 um2.
+It spans the lane row at 277.8 um, so it is 19.71 um tall with a core of 5,325 um2 (50.4%), and its planes end at x = 270, above the last FFT pin.
 
 The die height is the sum of a 2.7 um south margin, the distributor, the loop filter strip, the lane row and the staging strip.
 The width follows from revision B0: at 0.9 of the width, B0 must keep 7.6 um east of lane 3 for the control column, and its east tenth must begin east of the last north or south pin at x = 270.

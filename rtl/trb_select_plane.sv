@@ -13,6 +13,7 @@ module trb_select_plane
   localparam int HALF_REACH = SELECT_REACH / 2;
 
   logic [31:0] input_bits;
+  logic [31:0][4:0] position;
   logic [31:0] selected;
 
   // Register D1, never gated
@@ -23,8 +24,9 @@ module trb_select_plane
   // Select one position for each output, a code of SELECT_REACH or more selects none
   always_comb begin
     for (int o = 0; o < 32; o++) begin
+      position[o] = 5'(o + 32 - HALF_REACH) + codes[o];
       if (int'(codes[o]) < SELECT_REACH) begin
-        selected[o] = input_bits[(o + 32 - HALF_REACH + int'(codes[o])) % 32];
+        selected[o] = input_bits[position[o]];
       end
       else begin
         selected[o] = 1'b0;

@@ -27,6 +27,11 @@ The counts below are the synthesis reports of the commits named, before scan.
      - 22,045
      - 2,529
      - 89bcdf4
+   * - distributor, 5-bit position sum, SELECT_REACH 28
+     - 22,000
+     - 21,733
+     - 2,552
+     - the commit of this recount
    * - top, own logic
      - 9,000
      - 10,725 and 5 partitions
@@ -63,5 +68,30 @@ That network did not route (see the record of the distributor's congestion), and
      - 25,585
 
 These are trial syntheses of the distributor alone, with the same script.
-Reach 26 is nearest to 22,000, and the flow's own synthesis of it gave 22,045 cells.
-The count is not monotonic in the reach, because the synthesis tool builds the 26-way and the 28-way selects from different mux trees.
+Reach 26 was nearest to 22,000, and the flow's own synthesis of it gave 22,045 cells (commit 89bcdf4).
+
+Recount after the plane's select was rewritten
+----------------------------------------------
+
+The plane first computed its input position as a 32-bit sum modulo 32.
+The sign-off command's RTL reader built a modulo circuit for each of the 640 output bits from it, grew to 40 GB and was killed, so the ``rtl`` check of the distributor could not run.
+The plane now adds in 5 bits, which wraps modulo 32 by itself, and the same reader takes 4 s and 0.3 GB.
+The function is the same, but the synthesis tool builds other mux trees from it, so the reach was counted again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SELECT_REACH
+     - 24
+     - 26
+     - 28
+     - 30
+     - 32
+   * - cells
+     - 21,134
+     - 22,977
+     - 21,733
+     - 25,703
+     - 25,838
+
+Reach 28 is now nearest to 22,000, and the distributor was built again with it.

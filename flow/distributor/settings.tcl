@@ -5,6 +5,9 @@
 # target utilization at that width.
 set utilization 0.50
 set die_height 19.71
+# The top places the strip by this width, with its planes ending above the
+# last FFT pin, so the width stays fixed and the utilization follows.
+set die_width 277.776
 set core_margin 0.27
 set signal_layers M2-M6
 set clock_layers M2-M6
