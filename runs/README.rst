@@ -78,3 +78,63 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - not routed
      - 53,737 die
      - placement.rst
+   * - a139e41
+     - lane
+     - GDS and views
+     - +16.4
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 7,743.6 die, 56.9%
+     - lane_route.rst
+   * - 7866597
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,743.6 die, 56.9%
+     - lane_signoff.rst
+   * - 45bd258
+     - distributor
+     - GDS and views, SELECT_REACH 26
+     - +36.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 5,474.9 die, 57.3%
+     - distributor_route.rst
+   * - 45bd258
+     - top
+     - GDS
+     - +13.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 53,737 die, 73.3%
+     - top_route.rst
+   * - 533a585
+     - distributor
+     - GDS and views, SELECT_REACH 28
+     - +42.3
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 5,474.9 die, 58.7%
+     - first_synthesis.rst
+   * - 533a585
+     - top
+     - GDS, on the new distributor
+     - +27.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 53,737 die, 73.4%
+     - top_route.rst

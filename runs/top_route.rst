@@ -228,3 +228,38 @@ The GDS has had no DRC or LVS.
 The connection from the M7 straps to the M8 mesh uses the grid tool's default cut pitch, which the kit's deck has found too close at other layers.
 No whole sign-off run, flat timing, IR drop or antenna check has been made on this layout.
 Global route repair added 4,081 hold buffers while its estimate spread the top's registers over 72 ps at SS, against 38 ps on the routed wires, so many of them answer an estimate that routing did not bear out.
+
+Rerun on the distributor with SELECT_REACH 28
+---------------------------------------------
+
+After the distributor's select was rewritten and rebuilt (commit 533a585), the top was taken through every stage again on its new views, with no change to the top's scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage 13_drt
+     - Setup WNS SS
+     - Hold WNS SS
+     - Setup WNS FF
+     - Hold WNS FF
+     - Router markers
+     - Cells
+     - Hold buffers
+   * - commit 45bd258
+     - +13.8
+     - +19.2
+     - +141.4
+     - +6.5
+     - 0
+     - 20,950
+     - 6,443
+   * - commit 533a585
+     - +27.8
+     - +22.4
+     - +159.5
+     - +7.7
+     - 0
+     - 21,487
+     - 7,078
+
+The partitions' clock pins now lead the top's registers by 131 ps (distributor) and 192 to 200 ps (lanes) at SS.
