@@ -263,3 +263,12 @@ After the distributor's select was rewritten and rebuilt (commit 533a585), the t
      - 7,078
 
 The partitions' clock pins now lead the top's registers by 131 ps (distributor) and 192 to 200 ps (lanes) at SS.
+
+Room for revision B0
+--------------------
+
+In the routed top of commit 533a585 the control column (x ≥ 300.54 um) holds 4,484 cells of 619 um2, 2,279 of them hold cells on the pclk paths.
+In B0 the east boundary moves to x = 300.542, and the column must move into the 8.5 um margin east of lane 3 (x from 292.0 to 300.5, about 1,340 um2 of core over the die's height) and the east ends of the two strips.
+At 60% the margin alone holds about 800 um2, so the column has a place in the west 90%.
+This is an estimate from the A0 layout, not a placement of B0.
+No north or south pin lies east of x = 270.0, and B0's east tenth begins at 0.81 of the A0 width, x = 270.49 (flow/check_floorplan.py).
