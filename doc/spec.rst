@@ -639,6 +639,9 @@ Each lane has M1 and M2 rails, M4 to M5 connections to the macros' rails, and M5
 The distributor has rails, M5 straps and M6 straps, which are its supply pins.
 The top has rails in its own strips, M6 straps over the lanes joining the lanes' M5 pins, M7 straps over the whole die joining the distributor's M6 pins and the strips, and an M8 and M9 mesh over the whole die.
 The static drop of 3% is shared as 2.0% for the top and 1.0% inside each partition.
+The chip feeds the block through its bumps onto the M9 straps, which run north to south at a pitch of 21.6 um, VSS at x = 5.0 + 21.6k and VDD at x = 8.2 + 21.6k.
+Each supply has a bump on every second of its straps (a pitch of 43.2 um, VDD from x = 8.2 and VSS from x = 26.6) in three rows at y = 30, 80 and 130 um, 24 feed points for each supply, and the drop is judged from them.
+Each partition's own drop is judged from its supply pins.
 
 The top's clock tree runs from the ``clk`` pin north through the loop filter strip to each lane's clock pin, to the distributor's clock pin and to the top's own sinks, balanced against the insertion delay that the partitions' views report.
 Inside a lane the macros' clock pins hang on their own leaf of the register tree, launched about 25 ps early, because every macro input needs 50 ps of hold.

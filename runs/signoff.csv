@@ -1,4 +1,18 @@
 name,figure,value
+distributor,bench_bins_per_cycle,32
+distributor,bench_loop_latency_cycles,12
+distributor,cell_area_um2,3112.04
+distributor,core_area_um2,5324.97
+distributor,die_area_um2,5474.96
+distributor,excepted_endpoints,0
+distributor,exceptions,2
+distributor,hold_slack_ns,0.008212
+distributor,period_ns,0.8888
+distributor,power_mw,8.57742
+distributor,setup_slack_ns,0.072906
+distributor,synth_cells,21733
+distributor,timed_endpoints,7812
+distributor,wire_length_um,193681
 lane,bench_bins_per_cycle,32
 lane,bench_loop_latency_cycles,12
 lane,cell_area_um2,3498.28

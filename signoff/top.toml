@@ -127,3 +127,6 @@ reason = "the layout flow swaps in scan flops and stitches the chains to the sca
 # Power of the workload run
 [power]
 mode = "func"
+# The chip's bumps, on the M9 straps of each supply, as the specification states
+sources.VDD = [["M9", 8.2, 30.0], ["M9", 51.4, 30.0], ["M9", 94.6, 30.0], ["M9", 137.8, 30.0], ["M9", 181.0, 30.0], ["M9", 224.2, 30.0], ["M9", 267.4, 30.0], ["M9", 310.6, 30.0], ["M9", 8.2, 80.0], ["M9", 51.4, 80.0], ["M9", 94.6, 80.0], ["M9", 137.8, 80.0], ["M9", 181.0, 80.0], ["M9", 224.2, 80.0], ["M9", 267.4, 80.0], ["M9", 310.6, 80.0], ["M9", 8.2, 130.0], ["M9", 51.4, 130.0], ["M9", 94.6, 130.0], ["M9", 137.8, 130.0], ["M9", 181.0, 130.0], ["M9", 224.2, 130.0], ["M9", 267.4, 130.0], ["M9", 310.6, 130.0]]
+sources.VSS = [["M9", 26.6, 30.0], ["M9", 69.8, 30.0], ["M9", 113.0, 30.0], ["M9", 156.2, 30.0], ["M9", 199.4, 30.0], ["M9", 242.6, 30.0], ["M9", 285.8, 30.0], ["M9", 329.0, 30.0], ["M9", 26.6, 80.0], ["M9", 69.8, 80.0], ["M9", 113.0, 80.0], ["M9", 156.2, 80.0], ["M9", 199.4, 80.0], ["M9", 242.6, 80.0], ["M9", 285.8, 80.0], ["M9", 329.0, 80.0], ["M9", 26.6, 130.0], ["M9", 69.8, 130.0], ["M9", 113.0, 130.0], ["M9", 156.2, 130.0], ["M9", 199.4, 130.0], ["M9", 242.6, 130.0], ["M9", 285.8, 130.0], ["M9", 329.0, 130.0]]
