@@ -67,7 +67,7 @@ Main figures
    * - power on the workload
      - 8.6 mW
    * - utilization after routing
-     - 58.7% (50.9% at placement)
+     - 58.7% (51.9% at placement)
    * - coverage, lines / branches
      - 100% / 100%
    * - mutants caught, all / control

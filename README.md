@@ -23,7 +23,7 @@ The distributor and the top are routed to GDS; their whole sign-off runs are lis
 | throughput 32 bins a cycle | 32.0 | bench run `test=workload`, 7866597 |
 | timing loop at most 18 cycles | 12 | bench run `test=workload`, 7866597 |
 | SLVT at most 28% of cells | lane 17.5%, distributor 1.5%, top 12.3% | checks/levels_report.py, 58e775b |
-| utilization: lane 53%, distributor 50% | lane 53.8%, distributor 51.0% at placement (56.9% and 57.3% after routing) | runs/placement.rst, runs/lane_signoff.rst; 89bcdf4, 45bd258 |
+| utilization: lane 53%, distributor 50% | lane 53.8%, distributor 51.9% at placement (56.9% and 58.7% after routing) | runs/placement.rst, runs/lane_signoff.rst; 89bcdf4, 45bd258 |
 | plain top channels at most 12 um | 9.9 um in A0, 9.75 um in B0's outline | flow/check_floorplan.py, 6e5cdfd |
 | outline about 2.2:1, pins clear of the east tenth | 333.936 x 160.92 um (2.08:1); no north or south pin east of x = 270 | runs/placement.rst, 6e5cdfd |
 | layers: lane M5, distributor M6, top M7, M8/M9 power | lane passes sign-off's routing check; distributor and top routed to their limits | runs/*_route.rst, 45bd258 |
