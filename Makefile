@@ -263,9 +263,9 @@ equivalence: gplace
 	touch $(BUILD_DIR)/10_equivalence.ok
 	$(call stage_end,10_equivalence)
 
-# Continuous integration. The function checks of every level, the mutants,
-# the lane's flow through global placement with its checks and its proof,
-# and the early sign-off of every level. The top is synthesized on the
+# Continuous integration. The function checks of every level, the mutants
+# and the coverage, the lane's flow through global placement with its
+# checks and its proof, and the early sign-off of every level. The top is synthesized on the
 # views of the placed partitions, which CI builds in a minute.
 CI_OUT = build/signoff_ci
 ci:
@@ -273,7 +273,7 @@ ci:
 	for level in lane distributor top; do
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level
 	done
-	signoff run signoff/top.toml --only mutants -j $(THREADS) --out $(CI_OUT)/mutants
+	signoff run signoff/top.toml --only mutants,coverage -j $(THREADS) --out $(CI_OUT)/mutants
 	$(MAKE) LEVEL=lane ci-level
 	$(MAKE) LEVEL=distributor checks placed_views
 	$(MAKE) LEVEL=lane placed_views
