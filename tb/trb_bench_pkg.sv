@@ -303,6 +303,18 @@ package trb_bench_pkg;
       return frame;
     endfunction
 
+    // Complement each odd word, so that every bit of every slot takes both values
+    function FrameData toggle_frame();
+      FrameData frame;
+      frame = random_frame(512);
+      for (int lane = 0; lane < lanes; lane++) begin
+        for (int m = 1; m < words; m += 2) begin
+          frame.words[lane][m] = ~frame.words[lane][m - 1];
+        end
+      end
+      return frame;
+    endfunction
+
     function bin_t round_bin(real value_i, real value_q);
       int i_value;
       int q_value;

@@ -1505,6 +1505,36 @@ module trb_tb;
     end
   endtask
 
+  // One frame for each code, every output on the same code
+  task automatic sweep_codes();
+    Config map;
+
+    map = new(reach);
+    for (int code = 0; code < 32; code++) begin
+      if (code < reach) begin
+        note($sformatf("grid: sweep, every output on code %0d", code));
+      end else begin
+        note($sformatf("grid: sweep, every output on code %0d, beyond reach", code));
+      end
+      for (int o = 0; o < 32; o++) begin
+        map.codes[o] = code;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(8'h10 + 8 * lane, grid_value(map, lane, 0));
+        write_register(8'h14 + 8 * lane, grid_value(map, lane, 1));
+      end
+
+      // Commit once the previous frame has left the bus
+      wait_source();
+      write_register(8'h04, 32'h1);
+      push_frame(traffic.toggle_frame(), 0, 0, 0);
+    end
+    wait_quiet();
+    for (int lane = 0; lane < 4; lane++) begin
+      check_register(8'h80 + 4 * lane);
+    end
+  endtask
+
   task automatic test_grid();
     Config map;
     int windows [6][2];
@@ -1544,6 +1574,7 @@ module trb_tb;
       map.codes[o] = rand_range(0, 31);
     end
     run_map(map, "random codes", 2);
+    sweep_codes();
 
     // Band-edge windows at their limits
     windows[0][0] = 0;
