@@ -79,4 +79,5 @@ Notes and what is unchecked
 The DRC deck ran on 36 of the die's 56 windows of 10 um, and 25,348 markers lie in rules that stock blocks break too.
 LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
 Four mutants survived: a plane's clock-gate test enable stuck at 1, one input position of one plane's select stuck at 0, and the valid and reset terms of plane 0's D2 gate enable.
-The second shows that the bench's maps never steered that output from that position with the bit set, and the grid run gets a sweep of every code on every output for it.
+The second showed that the bench's maps never steered that output from that position with the bit set.
+The grid run now sweeps every code over every output, and a mutants run of the distributor's draw catches it (29 of 30); the other three change nothing at the ports (tb/README.rst).
