@@ -128,5 +128,11 @@ reason = "the layout flow swaps in scan flops and stitches the chains to the sca
 [power]
 mode = "func"
 # The chip's bumps, on the M9 straps of each supply, as the specification states
-sources.VDD = [["M9", 8.2, 30.0], ["M9", 51.4, 30.0], ["M9", 94.6, 30.0], ["M9", 137.8, 30.0], ["M9", 181.0, 30.0], ["M9", 224.2, 30.0], ["M9", 267.4, 30.0], ["M9", 310.6, 30.0], ["M9", 8.2, 80.0], ["M9", 51.4, 80.0], ["M9", 94.6, 80.0], ["M9", 137.8, 80.0], ["M9", 181.0, 80.0], ["M9", 224.2, 80.0], ["M9", 267.4, 80.0], ["M9", 310.6, 80.0], ["M9", 8.2, 130.0], ["M9", 51.4, 130.0], ["M9", 94.6, 130.0], ["M9", 137.8, 130.0], ["M9", 181.0, 130.0], ["M9", 224.2, 130.0], ["M9", 267.4, 130.0], ["M9", 310.6, 130.0]]
-sources.VSS = [["M9", 26.6, 30.0], ["M9", 69.8, 30.0], ["M9", 113.0, 30.0], ["M9", 156.2, 30.0], ["M9", 199.4, 30.0], ["M9", 242.6, 30.0], ["M9", 285.8, 30.0], ["M9", 329.0, 30.0], ["M9", 26.6, 80.0], ["M9", 69.8, 80.0], ["M9", 113.0, 80.0], ["M9", 156.2, 80.0], ["M9", 199.4, 80.0], ["M9", 242.6, 80.0], ["M9", 285.8, 80.0], ["M9", 329.0, 80.0], ["M9", 26.6, 130.0], ["M9", 69.8, 130.0], ["M9", 113.0, 130.0], ["M9", 156.2, 130.0], ["M9", 199.4, 130.0], ["M9", 242.6, 130.0], ["M9", 285.8, 130.0], ["M9", 329.0, 130.0]]
+sources.VDD = [["M9", 8.2, 12.0], ["M9", 51.4, 12.0], ["M9", 94.6, 12.0], ["M9", 137.8, 12.0], ["M9", 181.0, 12.0], ["M9", 224.2, 12.0], ["M9", 267.4, 12.0], ["M9", 310.6, 12.0], ["M9", 8.2, 55.2], ["M9", 51.4, 55.2], ["M9", 94.6, 55.2], ["M9", 137.8, 55.2], ["M9", 181.0, 55.2], ["M9", 224.2, 55.2], ["M9", 267.4, 55.2], ["M9", 310.6, 55.2], ["M9", 8.2, 98.4], ["M9", 51.4, 98.4], ["M9", 94.6, 98.4], ["M9", 137.8, 98.4], ["M9", 181.0, 98.4], ["M9", 224.2, 98.4], ["M9", 267.4, 98.4], ["M9", 310.6, 98.4], ["M9", 8.2, 141.6], ["M9", 51.4, 141.6], ["M9", 94.6, 141.6], ["M9", 137.8, 141.6], ["M9", 181.0, 141.6], ["M9", 224.2, 141.6], ["M9", 267.4, 141.6], ["M9", 310.6, 141.6]]
+sources.VSS = [["M9", 26.6, 12.0], ["M9", 69.8, 12.0], ["M9", 113.0, 12.0], ["M9", 156.2, 12.0], ["M9", 199.4, 12.0], ["M9", 242.6, 12.0], ["M9", 285.8, 12.0], ["M9", 329.0, 12.0], ["M9", 26.6, 55.2], ["M9", 69.8, 55.2], ["M9", 113.0, 55.2], ["M9", 156.2, 55.2], ["M9", 199.4, 55.2], ["M9", 242.6, 55.2], ["M9", 285.8, 55.2], ["M9", 329.0, 55.2], ["M9", 26.6, 98.4], ["M9", 69.8, 98.4], ["M9", 113.0, 98.4], ["M9", 156.2, 98.4], ["M9", 199.4, 98.4], ["M9", 242.6, 98.4], ["M9", 285.8, 98.4], ["M9", 329.0, 98.4], ["M9", 26.6, 141.6], ["M9", 69.8, 141.6], ["M9", 113.0, 141.6], ["M9", 156.2, 141.6], ["M9", 199.4, 141.6], ["M9", 242.6, 141.6], ["M9", 285.8, 141.6], ["M9", 329.0, 141.6]]
+
+# Address and data bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the interface ignores address bits 1 and 0, and no register has a field above bit 28 (GAIN_n's Ki ends at bit 27)"

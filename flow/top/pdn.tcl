@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $strap_layer]
+# Space the cuts of the stacks from the rails to the M7 straps, because the
+# default V6 cuts stand 34 nm apart where the kit asks for 45 nm
+add_pdn_connect -grid core -layers [list M2 $strap_layer] -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers [list $strap_layer M8]
 # Space the M8 to M9 cuts, because the default vias break the kit's rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
