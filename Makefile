@@ -105,7 +105,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff small_picture
+	flat_timing floorplan_placed signoff small_picture top_ir
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -362,6 +362,13 @@ flat_timing:
 		FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" \
 		$(PNR) $(CURDIR)/checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
 
+# Static drop of the top, with each partition's current spread over the top's
+# vias onto its supply pins and the top's cells on their rails
+TOP_IR_DIR = $(CURDIR)/build/checks/top_ir
+top_ir:
+	mkdir -p $(TOP_IR_DIR)
+	$(PYTHON) checks/top_ir.py 2>&1 | tee $(TOP_IR_DIR)/top_ir.log
+
 # Floorplan and scan targets, held on the detailed placement: utilization
 # is a sizing target of the floorplan, and pins, macros and chains don't
 # move after it. The routed figures are recorded by the sign-off runs.
@@ -400,6 +407,7 @@ signoff:
 	run_check scan_shift $(PYTHON) checks/scan_shift.py --threads $(THREADS)
 	run_check reset_xcheck $(PYTHON) checks/reset_xcheck.py --threads $(THREADS)
 	run_check flat_timing $(MAKE) --no-print-directory flat_timing
+	run_check top_ir $(MAKE) --no-print-directory top_ir
 	run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS)
 	for level in lane distributor top; do
 	  run_check floorplan:$$level $(MAKE) --no-print-directory LEVEL=$$level floorplan_placed
