@@ -363,11 +363,13 @@ flat_timing:
 		$(PNR) $(CURDIR)/checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
 
 # Static drop of the top, with each partition's current spread over the top's
-# vias onto its supply pins and the top's cells on their rails
+# vias onto its supply pins and the top's cells on their rails. Each buffer
+# macro counts 2 mW, as the requirements take it, in place of its Liberty
+# power plus 2 mW in the lane's own run.
 TOP_IR_DIR = $(CURDIR)/build/checks/top_ir
 top_ir:
 	mkdir -p $(TOP_IR_DIR)
-	$(PYTHON) checks/top_ir.py 2>&1 | tee $(TOP_IR_DIR)/top_ir.log
+	$(PYTHON) checks/top_ir.py --buffer-macros-alone 2>&1 | tee $(TOP_IR_DIR)/top_ir.log
 
 # Floorplan and scan targets, held on the detailed placement: utilization
 # is a sizing target of the floorplan, and pins, macros and chains don't

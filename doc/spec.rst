@@ -639,8 +639,9 @@ Each lane has M1 and M2 rails, M4 to M5 connections to the macros' rails, and M5
 The distributor has rails, M5 straps and M6 straps, which are its supply pins.
 The top has rails in its own strips, M6 straps over the lanes joining the lanes' M5 pins, M7 straps over the whole die joining the distributor's M6 pins and the strips, and an M8 and M9 mesh over the whole die.
 The static drop of 3% is shared as 2.0% for the top and 1.0% inside each partition.
-The chip feeds the block through its bumps onto the M9 straps, which run north to south at a pitch of 21.6 um, VSS at x = 5.0 + 21.6k and VDD at x = 8.2 + 21.6k.
-Each supply has a bump on every second of its straps (a pitch of 43.2 um, VDD from x = 8.2 and VSS from x = 26.6) in three rows at y = 30, 80 and 130 um, 24 feed points for each supply, and the drop is judged from them.
+The M8 and M9 mesh has straps 1.6 um wide at a pitch of 10.8 um, the M9 straps running north to south, VSS at x = 5.0 + 10.8k and VDD at x = 8.2 + 10.8k.
+The chip feeds the block through its bumps onto the M9 straps, at a pitch of 43.2 um in both directions for each supply: VDD at x = 8.2 + 43.2k and VSS at x = 26.6 + 43.2k (k = 0 to 7), in four rows at y = 12.0, 55.2, 98.4 and 141.6 um, 32 feed points for each supply.
+The drop is judged from them, with each block buffer macro taken as 2 mW.
 Each partition's own drop is judged from its supply pins.
 
 The top's clock tree runs from the ``clk`` pin north through the loop filter strip to each lane's clock pin, to the distributor's clock pin and to the top's own sinks, balanced against the insertion delay that the partitions' views report.

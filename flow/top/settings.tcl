@@ -47,7 +47,7 @@ set lane_strap_pitch 10.8
 set lane_strap_offset 4.0
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set mesh_offset 5.0
 # Each partition's power for the drop estimate, the larger of the lane's
 # (75 mW) and the distributor's (14 mW) at the placement's default activity
