@@ -104,7 +104,9 @@ set partition_clock_pin clk
 # out. Every pclk path carries 300 ps of hold uncertainty, so it needs about
 # 285 ps of delay at FF, which plain buffers give only in long chains.
 set hold_cells {HB*_ASAP7_75t_*}
-set setup_margin 0
+# The setup margin covers the step from the flow's timing to sign-off's,
+# which read the FFT inputs 7.6 ps worse
+set setup_margin 10
 set hold_margin 8
 
 # routing
