@@ -20,6 +20,11 @@ if {$setup < 0 || $hold < $hold_floor} {
     -extract_args [list -ext_model_file $extraction_rules]
 }
 
+# apply the level's own changes to the routed database, if it has any
+if {[file exists $flow/$level/eco.tcl]} {
+  source $flow/$level/eco.tcl
+}
+
 # fill every gap of the rows, and tie the fillers and new cells to the rails
 filler_placement $filler_cells
 global_connect
