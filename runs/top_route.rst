@@ -272,3 +272,35 @@ In B0 the east boundary moves to x = 300.542, and the column must move into the 
 At 60% the margin alone holds about 800 um2, so the column has a place in the west 90%.
 This is an estimate from the A0 layout, not a placement of B0.
 No north or south pin lies east of x = 270.0, and B0's east tenth begins at 0.81 of the A0 width, x = 270.49 (flow/check_floorplan.py).
+
+Mesh, margin and the FFT inputs
+-------------------------------
+
+The drop check led to an M8 and M9 mesh at half the pitch (see top_ir.rst).
+The next whole run missed setup by 6.2 ps on 133 FFT inputs into the distributor, which the layout's own timing read 7.6 ps better; a setup margin of 10 ps in the top's repair left 78 inputs at -4.6 ps.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.00464 ns (at least 0), fft_data[277] to u_distributor/in_data[277]; 78 of 6432 endpoints miss
+
+Each of these inputs carried two hold cells (HB1xp67, about 53 ps at SS) between its port buffer and the distributor, put there by the hold repair before routing.
+Sign-off's own hold timing of the same path at FF read 56.3 ps of slack with them in (104 ps at SS), so they were not needed.
+The detailed route stage now applies a level's own changes to the routed database (``flow/top/eco.tcl``), which takes the 1,231 hold cells off the FFT inputs and routes the joined nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off slack check of the top
+     - Setup SS
+     - Hold
+   * - mesh at 10.8 um, setup margin 0
+     - -6.2 ps
+     - +7.2 ps
+   * - setup margin 10 ps
+     - -4.6 ps
+     - +8.2 ps
+   * - hold cells off the FFT inputs
+     - +27.2 ps
+     - +8.2 ps
+
+The layout's own timing reads the FFT inputs' hold at FF at +2.4 ps after the change, sign-off's about 20 ps more.
