@@ -295,7 +295,7 @@ The detailed route stage now applies a level's own changes to the routed databas
      - Hold
    * - mesh at 10.8 um, setup margin 0
      - -6.2 ps
-     - +7.2 ps
+     - passed (figure not kept)
    * - setup margin 10 ps
      - -4.6 ps
      - +8.2 ps
