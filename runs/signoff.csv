@@ -29,16 +29,16 @@ lane,timed_endpoints,13176
 lane,wire_length_um,113935
 top,bench_bins_per_cycle,32
 top,bench_loop_latency_cycles,12
-top,cell_area_um2,2505.6
+top,cell_area_um2,2588.65
 top,core_area_um2,53556.7
 top,die_area_um2,53737
 top,excepted_endpoints,2552
 top,exceptions,16
-top,hold_slack_ns,0.007218
+top,hold_slack_ns,0.00819
 top,max_delays_ns,0.8888
 top,period_ns,0.8888
-top,power_mw,157.001
-top,setup_slack_ns,0.018341
+top,power_mw,156.896
+top,setup_slack_ns,0.027202
 top,synth_cells,10646
 top,timed_endpoints,14276
-top,wire_length_um,294887
+top,wire_length_um,297744
