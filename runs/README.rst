@@ -138,3 +138,24 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - 0
      - 53,737 die, 73.4%
      - top_route.rst
+   * - 533a585
+     - distributor
+     - whole sign-off, SIGNOFF PASS
+     - +72.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,475.0 die, 58.7%
+     - distributor_signoff.rst
+   * - 36c5036
+     - top
+     - whole sign-off, SIGNOFF OPEN (drop check only)
+     - +27.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 53,737 die, 73.4%
+     - top_signoff.rst, top_route.rst, top_ir.rst
+

@@ -43,9 +43,15 @@ With the partitions at zero power it agrees with the sign-off command on the wor
      - 17.1 mW, each macro at 2 mW
      - 1.78%
      - 1.60%
+   * - M8/M9 mesh at 10.8 um, after the FFT input ECO (the top's sign-off run)
+     - 17.1 mW, each macro at 2 mW
+     - 1.94%
+     - 1.79%
 
 The lane's own run counts each buffer macro at its Liberty power (6.2 mW) plus 2 mW, where the requirements take 2 mW per macro, so the check uses the requirements' figure.
 The mesh alone had set 2.0% and 2.6% of the first drop, and M8 and M9 carry no signal, so halving its pitch cost no routing.
 Halving the pitch of the M7 straps as well left the top at -26.5 ps of setup at global route and was not kept.
 
 What the check leaves out: the partitions' own grids, which their own 1.0% covers (lane 0.15%, distributor 0.19% in their runs), the bumps' and package's resistance, and current crowding in vias.
+
+On the final mesh sign-off's point-load check reads 6.1% on VDD and 5.2% on VSS, still at the lanes' centres (top_signoff.rst).
