@@ -148,7 +148,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - 0
      - 5,475.0 die, 58.7%
      - distributor_signoff.rst
-   * - 36c5036
+   * - 9b8e6bd
      - top
      - whole sign-off, SIGNOFF OPEN (drop check only)
      - +27.2

@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-The whole sign-off command ran on the routed top of the commit that added the FFT input ECO (flow/top/eco.tcl), with the lane's and the distributor's passing runs in build/signoff, ``-j 6 --record``.
+The whole sign-off command ran on the routed top of commit 9b8e6bd, which added the FFT input ECO (flow/top/eco.tcl), with the lane's and the distributor's passing runs in build/signoff, ``-j 6 --record``.
 It gave SIGNOFF OPEN: 28 checks passed, 5 were not applicable, and the drop check alone is open, under its 'tool:' row in signoff/pending.
 
 .. code-block:: text
