@@ -21,3 +21,8 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0
+
+# Frozen outline: the die that 50% utilization gives for the placed cells
+[[goal]]
+figure = "die_area_um2"
+max = 5750

@@ -25,3 +25,8 @@ ir_drop_pct = 1.0
 # Each block buffer macro is taken as 2 mW
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
+
+# Frozen outline: the die that 53% utilization gives for the placed cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 7950

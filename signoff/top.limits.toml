@@ -66,3 +66,9 @@ min = 32.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 18
+
+# Frozen outline of revision A0: the partitions at their utilization, the
+# top's strips, and the room that the B0 shrink needs, at about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 56000
