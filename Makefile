@@ -1,7 +1,12 @@
 # Pilaster-TRB build
 
 LEVEL ?= lane
-THREADS ?= 8
+# Threads of each level's layout runs. The results repeat exactly only at a
+# fixed count. The partitions' counts let both run side by side.
+THREADS_lane = 5
+THREADS_distributor = 4
+THREADS_top = 8
+THREADS = $(or $(THREADS_$(LEVEL)),8)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
@@ -235,12 +240,13 @@ VIEW_SDC ?= $(CURDIR)/constraints/$(LEVEL)/func.sdc
 VIEW_CORNERS = SS:LIB_FILES TT:LIB_FILES_TYPICAL FF:LIB_FILES_FAST
 views: drt
 	$(call stage_begin,15_views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(VIEW_SDC) $(COMMON) \
-		$(FLOW_DIR)/common/views.tcl,$(VIEW_DIR)/$(TOP)_FF.lib)
+		$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/supply_pins.py,$(VIEW_DIR)/$(TOP)_FF.lib)
 	rm -f $(LOG_DIR)/15_views.log
 	for view in $(VIEW_CORNERS); do
 	  VIEW_CORNER=$${view%%:*} VIEW_LIBS=$${view#*:} VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) \
 	    $(PNR) $(FLOW_DIR)/common/views.tcl 2>&1 | tee -a $(LOG_DIR)/15_views.log
 	done
+	$(PYTHON) $(FLOW_DIR)/common/supply_pins.py $(VIEW_DIR)/$(TOP).lef 2>&1 | tee -a $(LOG_DIR)/15_views.log
 	$(call stage_end,15_views)
 
 # what the level above takes from a routed level
@@ -292,12 +298,13 @@ ci-lane:
 PLACED_VIEW_DIR = $(BUILD_DIR)/views_placed
 placed_views: dplace
 	$(call stage_begin,placed_views,$(BUILD_DIR)/9_dplace.odb $(COMMON) \
-		$(FLOW_DIR)/top/partition_views.tcl,$(PLACED_VIEW_DIR)/$(TOP).lef)
+		$(FLOW_DIR)/top/partition_views.tcl $(FLOW_DIR)/common/supply_pins.py,$(PLACED_VIEW_DIR)/$(TOP).lef)
 	rm -f $(LOG_DIR)/placed_views.log
 	for view in $(VIEW_CORNERS); do
 	  VIEW_CORNER=$${view%%:*} VIEW_LIBS=$${view#*:} VIEW_STAGE=9_dplace VIEW_DIR=$(PLACED_VIEW_DIR) \
 	    $(PNR) $(FLOW_DIR)/top/partition_views.tcl 2>&1 | tee -a $(LOG_DIR)/placed_views.log
 	done
+	$(PYTHON) $(FLOW_DIR)/common/supply_pins.py $(PLACED_VIEW_DIR)/$(TOP).lef 2>&1 | tee -a $(LOG_DIR)/placed_views.log
 	$(call stage_end,placed_views)
 
 # The views that the top reads are built at their partition's own level

@@ -587,48 +587,54 @@ The floorplan follows the data flow from the FFT pins on the south edge to the l
      - Size (um)
    * - die
      - (0, 0)
-     - 333.936 x 160.92
+     - 348.624 x 157.41
    * - distributor
      - (7.776, 2.97)
-     - 277.776 x 19.71
+     - 277.776 x 20.52
    * - loop filter strip, each filter under its lane
-     - (3.024, 22.68)
-     - 289.0 x 11.34
+     - (3.024, 23.49)
+     - 302.8 x 11.34
    * - lanes 0 to 3, west to east
-     - (3.024 + 74.736 N, 34.02)
-     - 64.8 x 119.5
+     - (3.024 + 78.192 N, 34.83)
+     - 68.256 x 115.05
    * - output staging strip, each group under its lane's pins
-     - (3.024, 153.52)
-     - 289.0 x 7.4
+     - (3.024, 149.88)
+     - 302.8 x 7.26
    * - control column, east tenth
-     - (300.564, 0.27)
-     - 33.4 x 160.4
+     - (313.794, 0.27)
+     - 34.8 x 156.87
 
 Sizes
 ~~~~~
 
-The lane holds 2,953 um2 of cells at synthesis, 224 um2 more after the scan swap, 39 um2 of taps and three macros of 281 um2.
-At the target of 53% this needs 7,700 um2 of core.
-The lane keeps the plan's width of 64.8 um, so that four lanes with 9.9 um channels end at x = 292.0, and is 119.5 um tall.
-The distributor holds 2,552 um2 of cells at synthesis, 118 um2 more after the scan swap, and 15 um2 of taps, which at 50% needs 5,370 um2.
-It spans the lane row at 277.8 um, so it is 19.71 um tall with a core of 5,325 um2 (50.4%), and its planes end at x = 270, above the last FFT pin.
+Each outline is sized for the area that its placed netlist holds, because placement adds buffers and upsizes cells.
+The first placement of each partition held 2.6% (lane) and 2.9% (distributor) more cell area than synthesis gave, scan twins included, and the floorplan applies these factors to the synthesized area.
 
-The die height is the sum of a 2.7 um south margin, the distributor, the loop filter strip, the lane row and the staging strip.
-The width follows from revision B0: at 0.9 of the width, B0 must keep 7.6 um east of lane 3 for the control column, and its east tenth must begin east of the last north or south pin at x = 270.
-The smallest width on the 0.432 um grid that meets both is 333.936 um, which puts B0's east tenth at x = 270.488.
-The outline is 2.08:1, a little squarer than the plan's 2.2:1, because the lanes grew in height instead of width.
-Every top area without logic is at most 12 um wide in both revisions: the widest is a 9.9 um channel between lanes.
+The lane holds 2,953 um2 of cells at synthesis, 224 um2 more after the scan swap, 37 um2 of taps and three macros of 281 um2, and 3,261 um2 of cells once placed.
+At the target of 53% this needs 7,814 um2 of core.
+The lane is 115.05 um tall (424 rows), which sets the lane row and with it the outline's ratio, so its width is 68.256 um on the grid of eight sites.
+Its die is 7,853 um2.
+The distributor holds 2,552 um2 of cells at synthesis, 118 um2 more after the scan swap, and 15 um2 of taps, and 2,747 um2 of cells once placed, which at 50% needs 5,524 um2 of core.
+It spans the lane row at 277.776 um, so it takes 74 rows and is 20.52 um tall, with a core of 5,550 um2 and a die of 5,700 um2.
+Its planes end at x = 270, above the last FFT pin.
+
+The die height is the sum of the core margins, a 2.7 um south margin, the distributor, the 11.34 um loop filter strip, the lane row and the 7.26 um staging strip, 157.41 um in all.
+The lanes stand at a pitch of 78.192 um from x = 3.024 with 9.936 um channels, so lane 3 ends at x = 305.856.
+The width follows from revision B0: at 0.9 of the width, B0 must keep 7.6 um east of lane 3 for the control logic, so the width is at least 348.284 um, and 348.624 um on the 0.432 um grid.
+B0's east edge then lies at x = 313.74 on the site grid, 7.88 um east of lane 3, and B0's east tenth begins at x = 282.385.
+The outline is 2.215:1 and its area 54,877 um2.
+Every top area without logic is at most 12 um wide in both revisions: the widest is a 9.936 um channel between lanes, and in B0 the 7.88 um margin east of lane 3.
 The corner east of the distributor holds part of lane 3's loop filter, so that it is no plain area.
 
 Pins
 ~~~~
 
 ``fft_*`` and ``clk`` lie on the south edge from x = 8.0 to 270.0 in bit-plane order, each above the distributor pin it feeds.
-``laneN_*`` lie on the north edge above lane N, lane 3's between x = 228.3 and 270.0.
-No north or south pin lies east of x = 270, so none is in B0's east tenth, and no pin is on the west edge.
+``laneN_*`` lie on the north edge above lane N, lane 3's between x = 238.6 and 281.0, 1.4 um short of B0's east tenth.
+No north or south pin lies east of x = 281, so none is in B0's east tenth, and no pin is on the west edge.
 APB, scan, test, reset and ``pclk`` pins lie on the east edge.
 
-Each lane has its macros in a column against its west edge in orientation MY, so that their pins face east, with about 3.4 um between them.
+Each lane has its macros in a column against its west edge in orientation MY, so that their pins face east.
 Its inputs, the timing word, the window, the flags and the scan ports are on its south edge, its outputs on its north edge, and its clock at the centre of its south edge.
 The distributor's inputs are on its south edge and its outputs, select codes, clock, reset and scan ports on its north edge, its clock at the centre.
 
@@ -650,9 +656,9 @@ Inside a lane the macros' clock pins hang on their own leaf of the register tree
 Revision B0
 ~~~~~~~~~~~
 
-In revision B0 the east boundary moves to x = 300.542.
+In revision B0 the east boundary moves to x = 313.74, 0.9 of the width on the site grid, and the height stays.
 The partitions, the loop filter and staging strips and every north, south and west pin stay where they are.
-The control column moves into the east end of the loop filter and staging strips and the 8.5 um margin east of lane 3, and the east pins move with the boundary.
+The control logic moves into the east end of the loop filter and staging strips and the 7.88 um margin east of lane 3, and the east pins move with the boundary in the same order, on the same layer and at the same heights.
 
 Port budgets
 ------------

@@ -2,6 +2,7 @@
 # Floorplan and scan target check
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -12,7 +13,14 @@ REPO = Path(__file__).resolve().parent.parent
 
 # Utilization, chain and plain area targets by level
 UTILIZATION = {"lane": 0.53, "distributor": 0.50}
-UTILIZATION_TOLERANCE = 0.03
+# The outlines are sized for the area that placement holds, so a placed
+# level lands within a point of its target. Three points would pass a
+# distributor at 53% against its 50%.
+UTILIZATION_TOLERANCE = 0.01
+# The outline is about 2.2:1, taken as within 3%, with the long edges north
+# and south
+ASPECT = 2.2
+ASPECT_TOLERANCE = 0.03
 CHAINS = {"lane": {"clk": 4}, "distributor": {"clk": 2}, "top": {"clk": 2, "pclk": 1}}
 PLAIN_WIDTH = 12.0
 LANE_MACRO = "fakeregfile_128x64"
@@ -434,7 +442,7 @@ def main():
     faults.verdict("scan", found)
 
     if level == "top":
-        check_top(design, masters, settings, components, macros, faults)
+        check_top(design, masters, sites, settings, components, macros, faults)
 
     if faults.failed:
         print(f"floorplan check: FAIL ({', '.join(faults.failed)})")
@@ -442,10 +450,21 @@ def main():
     print("floorplan check: pass")
 
 
-def check_top(design, masters, settings, components, macros, faults):
+def check_top(design, masters, sites, settings, components, macros, faults):
     die = design["die"]
+
+    # outline ratio
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    print(f"floorplan check: outline {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {aspect:.3f}:1")
+    low, high = ASPECT * (1 - ASPECT_TOLERANCE), ASPECT * (1 + ASPECT_TOLERANCE)
+    found = []
+    if not low <= aspect <= high:
+        found.append(f"outline is {aspect:.3f}:1, outside {low:.2f} to {high:.2f}")
+    faults.verdict("outline", found)
+    # B0's east edge lies at 0.9 of the width, floored to the site grid
     shrink = float(settings["shrink"])
-    shrunk = die[0] + shrink * (die[2] - die[0])
+    site_width = min(size[0] for size in sites.values() if size[1] > 0.2)
+    shrunk = die[0] + math.floor(shrink * (die[2] - die[0]) / site_width + 1e-6) * site_width
     lanes = sorted(n for n in macros if components[n]["master"] == "trb_lane")
     distributor = next(n for n in macros if components[n]["master"] == "trb_distributor")
     lane_boxes = [box(design, masters, n) for n in lanes]
@@ -475,7 +494,7 @@ def check_top(design, masters, settings, components, macros, faults):
     for x0, y0, x1, y1 in partition_boxes:
         if x1 > shrunk:
             found.append(f"a partition ends at x = {x1:.3f}, beyond B0's east edge at {shrunk:.3f}")
-    tenth = die[0] + shrink * shrink * (die[2] - die[0])
+    tenth = die[0] + shrink * (shrunk - die[0])
     for pin, data in design["pins"].items():
         if side_of(design, pin) in ("north", "south") and data["at"][0] >= tenth:
             found.append(f"{pin} lies in B0's east tenth, which starts at {tenth:.3f}")

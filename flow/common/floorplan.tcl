@@ -31,29 +31,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core keeps a margin above and below, so that the outer supply rails,
-# which are centred on the row edges, stay inside the die
-set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-
-# Size the width for the target utilization at the fixed height, unless the
-# settings give the width. Taps are counted from the rows, two end caps each
-# and a tap every other spacing in the checkerboard, since they are not
-# placed yet.
-set tap_area [master_area [$db findMaster $tap_master]]
-if {[info exists die_width] && $die_width ne ""} {
-  set width $die_width
-  set taps [expr {$rows * (2 + floor($width / (2 * $tap_distance)))}]
-  puts [format "floorplan: width %.3f um given" $width]
-} else {
-  set width [expr {($cell_area + $scan_area + $macro_area) / ($utilization * $core_height)}]
-  set taps [expr {$rows * (2 + floor($width / (2 * $tap_distance)))}]
-  set width [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / ($utilization * $core_height)}]
-  set grid [expr {8 * $site_width}]
-  set width [expr {ceil($width / $grid) * $grid}]
+# Placement adds buffers and upsizes cells, so the outline is sized for the
+# area that the placed netlist holds, not the synthesized one
+if {![info exists placement_growth]} {
+  set placement_growth 1.0
 }
-puts [format "floorplan: cells %.1f um2, scan twins %.1f, taps %.1f, macros %.1f" \
-  $cell_area $scan_area [expr {$taps * $tap_area}] $macro_area]
+set placed_area [expr {($cell_area + $scan_area) * $placement_growth + $macro_area}]
+
+# Taps are counted from the rows, two end caps each and a tap every other
+# spacing in the checkerboard, since they are not placed yet
+set tap_area [master_area [$db findMaster $tap_master]]
+proc tap_count {rows width} {
+  return [expr {$rows * (2 + floor($width / (2 * $::tap_distance)))}]
+}
+
+# Size the free side for the target utilization. A level whose width is
+# given gets its height in whole rows, one that gives its height gets its
+# width on the grid of eight sites. The core keeps a margin above and below,
+# so that the outer supply rails, which are centred on the row edges, stay
+# inside the die.
+if {[info exists die_width] && $die_width ne "" && ![info exists die_height]} {
+  set width $die_width
+  set rows [expr {int(ceil($placed_area / ($utilization * $width * $row_height)))}]
+  set rows [expr {int(ceil(($placed_area + [tap_count $rows $width] * $tap_area) / ($utilization * $width * $row_height)))}]
+  set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+  puts [format "floorplan: width %.3f um given, height from the utilization" $width]
+} else {
+  set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6))}]
+  set core_height [expr {$rows * $row_height}]
+  if {[info exists die_width] && $die_width ne ""} {
+    set width $die_width
+    puts [format "floorplan: die %.3f x %.3f um given" $width $die_height]
+  } else {
+    set width [expr {$placed_area / ($utilization * $core_height)}]
+    set width [expr {($placed_area + [tap_count $rows $width] * $tap_area) / ($utilization * $core_height)}]
+    set grid [expr {8 * $site_width}]
+    set width [expr {ceil($width / $grid) * $grid}]
+  }
+}
+set core_height [expr {$rows * $row_height}]
+set taps [tap_count $rows $width]
+puts [format "floorplan: cells %.1f um2, scan twins %.1f, placement growth %.3f, taps %.1f, macros %.1f" \
+  $cell_area $scan_area $placement_growth [expr {$taps * $tap_area}] $macro_area]
+puts [format "floorplan: planned utilization %.1f %%" \
+  [expr {100.0 * ($placed_area + $taps * $tap_area) / ($width * $core_height)}]]
 puts [format "floorplan: die %.3f x %.3f um, %d rows" $width $die_height $rows]
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $die_height] \

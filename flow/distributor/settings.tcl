@@ -4,7 +4,9 @@
 # The strip spans the lane row above it, so its height is set for the
 # target utilization at that width.
 set utilization 0.50
-set die_height 19.71
+# Placement of revision A0's first outline held 2.9% more cell area than
+# synthesis gave (2,747.1 against 2,669.5 um2 with the scan twins)
+set placement_growth 1.029
 # The top places the strip by this width, with its planes ending above the
 # last FFT pin, so the width stays fixed and the utilization follows.
 set die_width 277.776

@@ -1,8 +1,13 @@
 # Lane layout settings
 
 # floorplan
+# The height sets the lane row of the top and with it the top's 2.2:1
+# outline. The width follows from the utilization.
 set utilization 0.53
-set die_height 119.5
+set die_height 115.02
+# Placement of revision A0's first outline held 2.6% more cell area than
+# synthesis gave (3,261.3 against 3,177.4 um2 with the scan twins)
+set placement_growth 1.026
 set signal_layers M2-M5
 set clock_layers M2-M5
 

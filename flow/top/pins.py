@@ -61,9 +61,10 @@ lane_width = macro_width("trb_lane")
 grid = 8 * 0.054
 lane_pitch = round((lane_width + float(values["lane_channel"][0])) / grid) * grid
 lane_west = float(values["lane_origin"][0])
+north_end = float(values["north_pin_end"][0])
 for lane in range(LANES):
     start = max(low, lane_west + lane * lane_pitch + 1.0)
-    end = min(high, lane_west + lane * lane_pitch + lane_width - 1.0)
+    end = min(north_end, lane_west + lane * lane_pitch + lane_width - 1.0)
     plan.edge("north", [f"lane{lane}_data", f"lane{lane}_valid", f"lane{lane}_start"], span=(start, end))
 
 # Control, test and APB on the east edge, scan lowest, nearest the lanes'

@@ -2,15 +2,16 @@
 
 # floorplan
 # The height holds the core margins, a south margin of 2.70 um, the
-# distributor (19.71), the loop filter strip (11.34), the lane row (119.5)
-# and the output staging strip (7.13). The width follows from the lane row
-# (4 lanes of 64.8 um at a pitch of 74.736 um from x = 3.024, so it ends at
-# 292.032): revision B0, at 0.9 of the width, must keep 7.6 um east of it,
-# and B0's east tenth must begin east of the last north or south pin at
-# x = 270, so at least 333.334. At 333.936, on the 0.432 um grid, the tenth
-# begins at 270.488. The outline is 2.08:1.
-set die_width 333.936
-set die_height 160.92
+# distributor (20.52), the loop filter strip (11.34), the lane row (115.02)
+# and the output staging strip (7.29), 157.41 in all. The width follows from
+# the lane row (4 lanes of 68.256 um at a pitch of 78.192 um from x = 3.024,
+# so it ends at 305.856). Revision B0, at 0.9 of the width, must keep 7.6 um
+# east of it for the control logic, so the width is at least 348.284, and
+# 348.624 on the 0.432 um grid. B0's edge then lies at 313.74 on the site
+# grid, 7.88 um east of lane 3, and B0's east tenth begins at 282.385. The
+# outline is 2.215:1.
+set die_width 348.624
+set die_height 157.41
 set core_margin 0.27
 set signal_layers M2-M7
 set clock_layers M2-M7
@@ -18,7 +19,7 @@ set clock_layers M2-M7
 # partitions, lower left corners on the site and track grids
 # The distributor's planes end 262 um east of its west edge, at the top's
 # last FFT pin (x = 270).
-set lane_origin {3.024 34.02}
+set lane_origin {3.024 34.83}
 set lane_channel 10.0
 set distributor_origin {7.776 2.97}
 set macro_halo {1.08 0.54}
@@ -60,8 +61,11 @@ set pin_length 0.3
 # the rails of the edge rows. The clearance counts from a strap's centre, so
 # it takes in half the strap's width.
 set pin_clearance 0.4
-# North and south pins stay west of B0's east tenth
+# North and south pins stay west of B0's east tenth. The FFT pins end under
+# the distributor's last plane, and lane 3's output pins may go on to 1.4 um
+# short of the tenth.
 set pin_span {8.0 270.0}
+set north_pin_end 281.0
 
 # taps
 set tap_distance 25
