@@ -221,7 +221,7 @@ grt: cts
 # detailed route, fill and the final database, DEF, netlist and parasitics
 drt: grt
 	$(call stage_begin,13_drt,$(BUILD_DIR)/12_grt.odb $(COMMON) \
-		$(FLOW_DIR)/common/drt.tcl,$(BUILD_DIR)/final.odb)
+		$(FLOW_DIR)/common/drt.tcl $(call LEVEL_FILE,eco),$(BUILD_DIR)/final.odb)
 	$(call layout,drt,13_drt)
 	$(call stage_end,13_drt)
 

@@ -15,7 +15,7 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corners 13_drt_unrepaired
 set setup [sta::worst_slack -max -scene slow]
 set hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack -min -scene [$scene name]}]]
-if {$setup < 0 || $hold < $hold_floor} {
+if {$setup < $setup_margin || $hold < $hold_floor} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_floor -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $extraction_rules]
 }

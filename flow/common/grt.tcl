@@ -23,13 +23,18 @@ if {$antennas > 0} {
   set antennas [check_antennas]
 }
 
-# repair on the routes' parasitics, then route the changes
+# Repair setup and limits on the routes' parasitics, then route the
+# changes. Hold is left to the repair on extracted wires after detailed
+# routing, because these estimates spread the clock arrivals about twice as
+# wide as the routed tree does, and hold repaired on them stays in as
+# surplus delay.
 estimate_parasitics -global_routing
 report_corners 12_grt_unrepaired
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+if {![info exists route_repair_setup] || $route_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 check_placement
 file delete -force $congestion
@@ -54,11 +59,11 @@ close $out
 tee -file $reports/12_grt.rpt -append {report_wire_length -summary -global_route}
 save_stage 12_grt
 
-# Detailed routing starts only from routes without overflow and with timing
-# nearly met, because it mends neither
+# Detailed routing starts only from routes without overflow and with setup
+# nearly met, because it mends neither. Hold is reported here only.
 set setup [sta::worst_slack -max -scene slow]
 set hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack -min -scene [$scene name]}]]
 puts [format "grt: %d gcells over capacity, setup %.1f ps, hold %.1f ps" $crowded $setup $hold]
-if {$crowded > 0 || $setup < $route_setup_floor || $hold < 0} {
+if {$crowded > 0 || $setup < $route_setup_floor} {
   error "grt: not ready for detailed routing"
 }

@@ -114,9 +114,16 @@ set setup_margin 10
 set hold_margin 8
 
 # routing
-# Detailed routing starts only from a global route whose setup slack at the
-# slow corner (ps) is above this floor, a hundredth of the period
-set route_setup_floor -9
+# The estimate on the global routes reads the top about 40 ps worse in setup
+# and 50 ps worse in hold than extraction does (-39.2 against -1.8 ps of
+# setup, -51.9 against +0.7 ps of hold, in one layout), mostly on the clock,
+# whose arrivals it spreads over 94 ps where the routed tree spreads them
+# over 41. Repair on it added 845 hold cells that the routed layout did not
+# need, so the top repairs only slew and capacitance there, and timing on
+# extracted wires after detailed routing. The floor for starting detailed
+# routing allows for the same step.
+set route_repair_setup 0
+set route_setup_floor -45
 # Routed hold is repaired where it falls below this floor (ps), a few ps for
 # the step to sign-off's extraction
 set hold_floor 3
