@@ -5,6 +5,7 @@ The plan was reviewed before any design work by readers who had no part in it an
 Each finding below shows a failing case, and the plan was fixed before the specification was written.
 A second reading of the plan and the requirements found two more cases (R2-1 and R2-2), which were settled in the specification and the reference model.
 One later change of the architecture (R3-1) came from a placement run and was checked the same way.
+The reshape of the outline to 2.2:1, with wider and shorter lanes and a taller distributor, was reviewed the same way before its layout (R4-1 to R4-8), from the requirements, the plan, the specification's limits and the new floorplan section.
 The last column names the testbench run, the model check or the run record that covers each finding.
 
 .. list-table::
@@ -54,7 +55,7 @@ The last column names the testbench run, the model check or the run record that 
    * - DR-8
      - About 66 output pins of lane 3 lay inside B0's east tenth, where they may not move.
      - medium
-     - Every north and south pin lies at x ≤ 270 from A0 on.
+     - Every north and south pin lies west of B0's east tenth from A0 on: the FFT pins up to x = 270, the lane outputs up to x = 281 on the reshaped outline, where the tenth begins at 282.366.
      - the floorplan check of pin spans
    * - DR-9
      - Three macros of 33.6 um left 0.8 um gaps in a 104 um lane, and the pins face east only in MY.
@@ -101,3 +102,43 @@ The last column names the testbench run, the model check or the run record that 
      - high
      - Each plane decodes the 160 code bits itself, in a module of its own that synthesis keeps. SELECT_REACH was then recounted and set to 28.
      - the distributor's global route with no crowded gcell, recorded in runs/
+   * - R4-1
+     - The lane's 424 rows at 68.256 um hold the placed netlist at 52.99%, which leaves about 0.7 um2 for the clock tree and hold cells before 53%.
+     - medium
+     - None. The target is judged on the placed netlist, and the routed figure, with the tree and the hold cells, is recorded beside it.
+     - the floorplan check on the lane's detailed placement (53.0%); the routed utilization in the runs table
+   * - R4-2
+     - The distributor's planes end at x = 270, so the east 15.6 um of the strip had no stated content, and over the planes alone the strip is 52.7% full.
+     - medium
+     - The specification states what the east end holds (select code, reset and scan pins and the logic placed beside them). The target counts the whole core.
+     - the floorplan check on the distributor's detailed placement (49.7%)
+   * - R4-3
+     - The corner east of the distributor (286.6 to 313.8 by 0.27 to 23.49 um) was in no region of the floorplan table, so as tabled it was a plain area 28 um wide.
+     - medium
+     - The table lists the corner as part of lane 3's loop filter region, as the layout builds it.
+     - the floorplan check of plain areas in A0 and B0
+   * - R4-4
+     - The VSS bump column at x = 329.0 lies east of B0's edge at 313.74, so B0 has 28 VSS feed points against 32 for VDD.
+     - medium
+     - B0's sign-off takes B0's own bump set without that column, and its drop is judged on it.
+     - B0's sign-off drop check
+   * - R4-5
+     - Plane 0 at x = 7.8 feeds lane 3, whose inputs run to x = 305.9, a top wire of about 309 um against the 290 um of the first plan.
+     - medium
+     - None. The port budget of the specification covers wires up to 330 um across the lane row.
+     - the top's sign-off timing at the slow corner
+   * - R4-6
+     - B0's east tenth was taken as 0.81 of A0's width (282.385), while B0's edge is floored to the site grid, so the tenth begins at 282.366.
+     - low
+     - The figures are corrected, and the floorplan check takes B0's edge on the site grid.
+     - the floorplan check of pin spans
+   * - R4-7
+     - The lane's 115.05 um, the staging strip's 7.26 um, the strips' 302.8 um and the control column's 34.8 um were off the row and site grids.
+     - low
+     - The lane is 115.02 um (424 rows and the margins), the staging strip 7.29 um, the strips 302.832 um and the control column 34.83 um.
+     - the floorplan stage's own grid rounding; the floorplan check
+   * - R4-8
+     - The pin rule x ≤ 270 of DR-8 no longer holds for lane 3's outputs, which end at x = 281.
+     - low
+     - DR-8's fix is restated as west of B0's east tenth.
+     - the floorplan check of pin spans

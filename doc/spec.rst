@@ -593,16 +593,19 @@ The floorplan follows the data flow from the FFT pins on the south edge to the l
      - 277.776 x 20.52
    * - loop filter strip, each filter under its lane
      - (3.024, 23.49)
-     - 302.8 x 11.34
+     - 302.832 x 11.34
+   * - corner east of the distributor, part of lane 3's loop filter
+     - (286.632, 0.27)
+     - 19.224 x 23.22
    * - lanes 0 to 3, west to east
      - (3.024 + 78.192 N, 34.83)
-     - 68.256 x 115.05
+     - 68.256 x 115.02
    * - output staging strip, each group under its lane's pins
-     - (3.024, 149.88)
-     - 302.8 x 7.26
+     - (3.024, 149.85)
+     - 302.832 x 7.29
    * - control column, east tenth
      - (313.794, 0.27)
-     - 34.8 x 156.87
+     - 34.83 x 156.87
 
 Sizes
 ~~~~~
@@ -612,16 +615,17 @@ The first placement of each partition held 2.6% (lane) and 2.9% (distributor) mo
 
 The lane holds 2,953 um2 of cells at synthesis, 224 um2 more after the scan swap, 37 um2 of taps and three macros of 281 um2, and 3,261 um2 of cells once placed.
 At the target of 53% this needs 7,814 um2 of core.
-The lane is 115.05 um tall (424 rows), which sets the lane row and with it the outline's ratio, so its width is 68.256 um on the grid of eight sites.
-Its die is 7,853 um2.
+The lane is 115.02 um tall (424 rows and the core margins), which sets the lane row and with it the outline's ratio, so its width is 68.256 um on the grid of eight sites.
+Its die is 7,851 um2.
+The target is judged on the placed netlist. The clock tree and the hold cells come on top, and the routed lane reads a few points more.
 The distributor holds 2,552 um2 of cells at synthesis, 118 um2 more after the scan swap, and 15 um2 of taps, and 2,747 um2 of cells once placed, which at 50% needs 5,524 um2 of core.
 It spans the lane row at 277.776 um, so it takes 74 rows and is 20.52 um tall, with a core of 5,550 um2 and a die of 5,700 um2.
-Its planes end at x = 270, above the last FFT pin.
+Its planes end at x = 270, above the last FFT pin, and the east end holds the select code, reset and scan pins with the logic that the placer puts beside them.
 
-The die height is the sum of the core margins, a 2.7 um south margin, the distributor, the 11.34 um loop filter strip, the lane row and the 7.26 um staging strip, 157.41 um in all.
+The die height is the sum of the core margins, a 2.7 um south margin, the distributor, the 11.34 um loop filter strip, the lane row and the 7.29 um staging strip, 157.41 um in all.
 The lanes stand at a pitch of 78.192 um from x = 3.024 with 9.936 um channels, so lane 3 ends at x = 305.856.
 The width follows from revision B0: at 0.9 of the width, B0 must keep 7.6 um east of lane 3 for the control logic, so the width is at least 348.284 um, and 348.624 um on the 0.432 um grid.
-B0's east edge then lies at x = 313.74 on the site grid, 7.88 um east of lane 3, and B0's east tenth begins at x = 282.385.
+B0's east edge then lies at x = 313.74 on the site grid, 7.88 um east of lane 3, and B0's east tenth begins at x = 282.366.
 The outline is 2.215:1 and its area 54,877 um2.
 Every top area without logic is at most 12 um wide in both revisions: the widest is a 9.936 um channel between lanes, and in B0 the 7.88 um margin east of lane 3.
 The corner east of the distributor holds part of lane 3's loop filter, so that it is no plain area.
@@ -630,7 +634,7 @@ Pins
 ~~~~
 
 ``fft_*`` and ``clk`` lie on the south edge from x = 8.0 to 270.0 in bit-plane order, each above the distributor pin it feeds.
-``laneN_*`` lie on the north edge above lane N, lane 3's between x = 238.6 and 281.0, 1.4 um short of B0's east tenth.
+``laneN_*`` lie on the north edge above lane N, lane 3's between x = 238.6 and 281.0, 1.37 um short of B0's east tenth.
 No north or south pin lies east of x = 281, so none is in B0's east tenth, and no pin is on the west edge.
 APB, scan, test, reset and ``pclk`` pins lie on the east edge.
 

@@ -305,11 +305,14 @@ def main():
     if level == "top":
         span = [float(v) for v in words(settings["pin_span"])]
         middle = (span[0] + span[1]) / 2
+        north_end = float(settings["north_pin_end"])
         for pin in signal_pins:
-            if side_of(design, pin) in ("north", "south"):
+            side = side_of(design, pin)
+            if side in ("north", "south"):
                 x = design["pins"][pin]["at"][0]
-                if not span[0] <= x <= span[1]:
-                    found.append(f"{pin} at x = {x:.3f} lies outside {span[0]} to {span[1]}")
+                end = north_end if side == "north" else span[1]
+                if not span[0] <= x <= end:
+                    found.append(f"{pin} at x = {x:.3f} lies outside {span[0]} to {end}")
     else:
         middle = (die[0] + die[2]) / 2
     if abs(clock_x - middle) > CENTRE_TOLERANCE * width:

@@ -8,7 +8,7 @@
 # so it ends at 305.856). Revision B0, at 0.9 of the width, must keep 7.6 um
 # east of it for the control logic, so the width is at least 348.284, and
 # 348.624 on the 0.432 um grid. B0's edge then lies at 313.74 on the site
-# grid, 7.88 um east of lane 3, and B0's east tenth begins at 282.385. The
+# grid, 7.88 um east of lane 3, and B0's east tenth begins at 282.366. The
 # outline is 2.215:1.
 set die_width 348.624
 set die_height 157.41
@@ -62,8 +62,8 @@ set pin_length 0.3
 # it takes in half the strap's width.
 set pin_clearance 0.4
 # North and south pins stay west of B0's east tenth. The FFT pins end under
-# the distributor's last plane, and lane 3's output pins may go on to 1.4 um
-# short of the tenth.
+# the distributor's last plane, and lane 3's output pins may go on to 1.37
+# um short of the tenth.
 set pin_span {8.0 270.0}
 set north_pin_end 281.0
 
