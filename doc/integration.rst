@@ -1,9 +1,132 @@
 Pilaster-TRB integration notes
 ==============================
 
-The timing recovery bank is delivered as one hardened block with its own power grid up to M9, placed twice on the chip, once for each polarization.
-These notes say what the chip top must provide and what it receives.
-Ports and registers are in the interface document, and behaviour in the specification.
+The timing recovery bank is delivered as one hardened block, ``trb_top``, which you place twice on the chip, once for each polarization.
+It comes in two revisions with the same function and partitions.
+Revision A0 is the full outline, and revision B0 gives the east tenth of it to the neighbouring carrier-recovery block.
+The block carries its own power grid up to M9, and you connect to it only at its edge pins and its M9 supply straps.
+Ports and registers are described in the interface document (Pilaster-TRB interface), and behaviour in the specification (Pilaster-TRB specification).
+
+Outline and pins of revision A0
+-------------------------------
+
+Revision A0 is 348.624 by 157.41 um (2.215:1), with its long edges north and south.
+The data flows from the FFT pins on the south edge through the distributor and the four lanes to the lane output pins on the north edge.
+The control logic (APB bridge, register file and reset synchronizers) stands in a column along the east edge, next to the east pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Lower left corner (x, y, um)
+     - Size (um)
+   * - die
+     - (0, 0)
+     - 348.624 x 157.41
+   * - distributor ``u_distributor``
+     - (7.776, 2.97)
+     - 277.776 x 20.52
+   * - lanes ``u_lane0`` to ``u_lane3``, west to east (N = 0 to 3)
+     - (3.024 + 78.192 N, 34.83)
+     - 68.256 x 115.02
+   * - control column
+     - (313.794, 0.27)
+     - 34.83 x 156.87
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``fft_data``, ``fft_valid``, ``fft_start``, ``clk``
+     - south
+     - M5
+     - x = 8.0 to 270.0 um in bit-plane order, ``clk`` in the middle
+   * - ``lane0_*`` to ``lane3_*``
+     - north
+     - M5
+     - above their own lane, from x = 8.0 to 281.0 um
+   * - ``scan_*``, ``test_mode``, ``rst_n``, ``presetn``, ``pclk``, ``apb_*``
+     - east
+     - M4
+     - the whole edge, in this order from the south
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     - straps from the south to the north edge (see Power)
+
+Every signal pin is a shape of 0.024 by 0.3 um that touches the die edge.
+No pin lies on the west edge, and no north or south pin lies in the east tenth of either revision.
+The coordinates of every pin are in the generated pin table ``handoff/trb_top_A0_pins.csv``, one line for each pin with its edge, layer and centre, and one for each supply strap.
+
+Revision B0
+-----------
+
+Revision B0 is 313.74 by 157.41 um.
+Its east edge lies at 0.9 of A0's width, rounded down to the 0.054 um site grid, and the strip from x = 313.74 to 348.624 um of A0's footprint is left to the neighbouring block.
+The partitions keep their places, and every north, south and west pin keeps its A0 coordinates, so the wires to the FFT and the equalizers are the same for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - A0
+     - B0
+   * - die
+     - 348.624 x 157.41 um
+     - 313.74 x 157.41 um
+   * - east pins
+     - at x = 348.624
+     - at x = 313.74, same order, layer and heights
+   * - control logic
+     - column at x = 313.794 and east
+     - east ends of the loop filter and output staging strips, and the 7.88 um between lane 3 and the east edge
+   * - top clock tree
+     - built for A0
+     - rebuilt for the moved control logic
+   * - pin table
+     - ``handoff/trb_top_A0_pins.csv``
+     - ``handoff/trb_top_B0_pins.csv``, written once B0 is routed
+
+B0 has the same top logic as A0, which the shrink's equivalence proof checks, and its ports keep A0's budgets.
+Its own figures (clock insertion, drop, scan chain lengths) are to be taken from the release run.
+The M9 straps east of x = 313.74 go with the strip, and the VSS bump column at x = 329.0 lies outside B0's die.
+B0's supply straps and feed points are to be taken from the release run.
+You can confirm that no kept pin moved by comparing the two pin tables.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional mode
+     - Scan shift
+     - Uncertainty
+     - Insertion delay at SS, TT, FF
+   * - ``clk``
+     - south
+     - 1.125 GHz (888.8 ps)
+     - 100 MHz
+     - 27 ps setup, 8 ps hold
+     - 388, 295, 242 ps
+   * - ``pclk``
+     - east
+     - 100 MHz
+     - 100 MHz
+     - 300 ps
+     - 103, 75, 60 ps
+
+``clk`` and ``pclk`` are asynchronous, and the block crosses between them itself, so you need no timing relation between them.
+The insertion delay is the mean clock arrival at the top's own registers, measured from the pin.
+The figures come from the sign-off run on the routed top of commit 9b8e6bd, which had the previous A0 outline (333.936 by 160.92 um).
+They must be refreshed from the release run of each revision.
+In that run the registers at the ports lay within 38 ps of the mean on ``clk`` and within 2 ps on ``pclk``, at every corner.
+The timing models give each clock pin its shortest and longest path into the block at each corner, so your clock tree can be balanced against them.
 
 Neighbouring blocks
 -------------------
@@ -11,50 +134,168 @@ Neighbouring blocks
 The forward FFT must deliver each 512-bin block in bit-reversed word order.
 In beat t of a frame (t = 0 to 63), the bin position that the grid map assigns to slot s of lane L must carry natural bin 8·r(t) + s of subcarrier L, where r is the 6-bit bit reversal.
 A fully bit-reversed order, with bins 64s + r(t) in one beat, is not accepted.
-The FFT's last butterfly stage may spend up to 580 ps of the 888.8 ps period before the ``fft_*`` pins, measured from the mean clock arrival at the block's registers.
 
-Each lane's downstream equalizer receives natural words m = 0 to 63 of a block on 64 consecutive cycles, with ``laneN_start`` on word 0, and must capture them within 400 ps of the end of the cycle.
+Each lane's downstream equalizer receives natural words m = 0 to 63 of a block on 64 consecutive cycles, with ``laneN_start`` on word 0.
 ``laneN_data`` holds no defined value while ``laneN_valid`` is low.
 
-Clocks and resets
------------------
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, not from its clock pin.
+If your clock tree brings the edge to the neighbour's registers and to the block's registers at the same time, an input budget is the time from that edge until the data must be at the pin, and an output budget is the time that the block leaves for the wire and the receiving register before the next edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Requirement
-   * - ``clk``
-     - 1.125 GHz in functional mode, 100 MHz in scan shift; the block's tree starts at the south-edge pin
-   * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``; east edge
-   * - ``rst_n``
-     - low for at least 16 ``clk`` cycles; asserted asynchronously, released inside through a synchronizer
-   * - ``presetn``
-     - low for at least 4 ``pclk`` cycles; asserted asynchronously, released inside through a synchronizer
+   * - Ports
+     - Clock
+     - Functional mode
+     - Scan shift
+   * - ``fft_data``, ``fft_valid``, ``fft_start``
+     - ``clk``
+     - input 580 ps
+     - input 580 ps
+   * - ``laneN_data``, ``laneN_valid``, ``laneN_start``
+     - ``clk``
+     - output 400 ps
+     - output 400 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - input 4.0 ns
+     - input 4.0 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - output 4.5 ns
+     - output 4.5 ns
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - input and output 200 ps
+     - input and output 3.0 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - input and output 200 ps
+     - input and output 3.0 ns
+   * - ``scan_en``, ``test_mode``
+     - ``clk`` and ``pclk``
+     - held at 0, input 200 ps
+     - held at 1, input 3.0 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - asynchronous, at most 888.8 ps from the pin to the synchronizer, no hold check
+     - as in functional mode
 
-Both resets must be applied at power-up.
+Every minimum delay is 0, so the block meets hold against a neighbour whose data changes at the clock edge.
+You meet hold at your own registers against the block's clock-to-output, which the timing models give.
+The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives every input, the clock pins included, and that every output drives 10 fF.
+The timing models leave that driver out, because your own driver is timed at the chip, and the mode constraints keep it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles
+
+Both resets are asserted asynchronously and released inside through synchronizers, and both must be applied at power-up.
 Input beats sampled by the first 4 ``clk`` edges after ``rst_n`` rises are ignored.
 
-Test
-----
+Power
+-----
 
-``test_mode`` is held high through scan test and low in functional mode, and ``scan_en`` is low in functional mode.
-The block has 21 scan chains at its east-edge ports: 20 on ``clk`` and bit 20 on ``pclk``.
+The supply pins are the M9 straps of the block's mesh, 1.6 um wide, running over the whole height at a pitch of 10.8 um, VSS at x = 5.0 + 10.8k and VDD at x = 8.2 + 10.8k.
+A0 has 32 straps of each supply, the last VDD strap at x = 343.0 and the last VSS strap at x = 339.8.
+The abstract offers the supplies on M9 only.
+
+The chip feeds the block through bumps on these straps, 32 feed points for each supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - x (um), k = 0 to 7
+     - y (um)
+   * - VDD
+     - 8.2 + 43.2k
+     - 12.0, 55.2, 98.4, 141.6
+   * - VSS
+     - 26.6 + 43.2k
+     - 12.0, 55.2, 98.4, 141.6
+
+The static drop is held to 3% on each rail, with each block buffer macro taken as 2 mW.
+The top takes 2.0% of it, from the bumps to the partitions' supply pins and the rails of its own cells, and each partition takes 1.0% inside.
+The drop counts from ideal supplies at the bumps, so the drop in your bumps and package comes on top of it.
+The drop of A0 on its present outline is to be taken from the release run.
+
+Routing and keep-outs
+---------------------
+
+Inside the block the lanes route signals up to M5, the distributor up to M6 and the top up to M7.
+M8 and M9 carry only the supply mesh.
+The abstract blocks every layer from M1 to M9 over the whole die, so no chip wire may cross the block.
+You reach the north and south pins on M5 and the east pins on M4 from outside the die, and the supply straps from above through the bumps.
+In B0 the strip east of x = 313.74 um is free of the block on every layer.
+
+Scan and test
+-------------
+
+For scan test you hold ``test_mode`` high, which takes both resets straight from their pins past the synchronizers, and raise ``scan_en`` while you shift.
+``clk`` and ``pclk`` then run at 100 MHz, and you keep ``rst_n`` and ``presetn`` inactive during the shift.
+In functional mode ``test_mode`` and ``scan_en`` must be low, since the block is timed with both held at 0.
+
+The block has 21 chains at its east-edge ports, 20 on ``clk`` and bit 20 on ``pclk``, assigned to levels as the interface document's chain table gives.
 Each stage of a chain inverts the data, because the kit's scan flop has only an inverted output.
-
-Floorplan and pins
-------------------
-
-Revision A0 is 333.936 by 160.92 um, and revision B0, the outline-shrink revision, will be 300.542 by 160.92 um.
-The FFT pins lie on the south edge and the lane output pins on the north edge, all between x = 8.0 and 270.0 um in both revisions.
-APB, scan, test, reset and ``pclk`` pins lie on the east edge, which moves with B0.
-No pin lies on the west edge.
-The block uses M1 to M7 for signals, and M8 and M9 for its supply mesh, whose top straps are its supply pins.
+The shift budgets of 3.0 ns assume a tester that drives the scan inputs 2.5 ns after the clock edge and strobes the outputs 2.5 ns before the next one, each with 0.5 ns of skew.
+The length of each chain is to be taken from the release run.
 
 Hand-off views
 --------------
 
-Each level's routed database, GDS, netlist and parasitics (SPEF) are written by its routing and GDS stages, and the partitions' LEF abstracts and Liberty views for the slow, typical and fast corners by their views stage.
-The top's own LEF and Liberty views for the chip, and revision B0, are not built yet.
-Timing through the block buffer SRAMs rests on their typical-only model with a 10% derate, so those paths are estimates.
+``make handoff_top`` writes the views of both revisions into ``build/handoff/A0`` and ``build/handoff/B0`` from the routed databases in ``build/top`` and ``build/top_b0``.
+``make handoff_top_a0`` writes A0 alone, and ``HANDOFF_SOURCE_A0`` and ``HANDOFF_SOURCE_B0`` name other database folders.
+The B0 half fails, and so does ``make handoff_top``, until B0's routed database exists.
+A run also fails when its database changes while the views are written, because the views would then come from two databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``trb_top.gds``
+     - the layout, with the partitions and the kit's cells merged in (the block buffer SRAMs are empty cells, since the kit has no layout for them)
+   * - ``trb_top.lef``
+     - the abstract: signal pins, supply pins on M9 only, every layer from M1 to M9 blocked over the die
+   * - ``trb_top_SS.lib``, ``trb_top_TT.lib``, ``trb_top_FF.lib``
+     - timing models of the functional mode, each written with only its own corner's libraries loaded and without the input driver
+   * - ``trb_top.v``
+     - the routed netlist of the top, with the partitions as instances of ``trb_lane`` and ``trb_distributor``
+   * - ``trb_top_SS.spef``, ``trb_top_TT.spef``, ``trb_top_FF.spef``
+     - parasitics of the top's wires, one file for each corner name
+   * - ``trb_top_func.sdc``, ``trb_top_shift.sdc``
+     - the constraints of each sign-off mode as the timer holds them after reading them
+   * - ``trb_top_pins.csv``
+     - the pin table, also kept in the repository under ``handoff/``
+   * - ``sources.sha256``, ``handoff.log``
+     - digests of the database files that the views came from, and the run's messages
+
+The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, and each says so in its second line.
+The partitions' own netlists and parasitics come from their own builds, and their timing is in their views, which the top's timing models include.
+The mode constraints are in ps and fF.
+Their input and output delays name the clock pin of the register nearest the mean clock arrival at SS as their reference, so they apply to the block's netlist and not to the abstract.
+The timing models leave out the exceptions that name an end point (the clock crossings, and the hold check from the test inputs to ``pclk``).
+These lie between the block's own registers or on inputs that the functional mode holds constant, and every port arc of the models is on the port's own clock.
+
+Estimates
+---------
+
+The block buffer SRAMs have only a typical Liberty view, so timing through them inside the lanes is an estimate and carries a 10% derate.
+Each of them is taken as 2 mW for the block's power and drop, so the drop figures are estimates too.
+The ports of the lanes are registered, so no arc of the top's timing models runs through an SRAM.
