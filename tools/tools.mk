@@ -25,3 +25,9 @@ SIM_RUN = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1
 # settings of the layout tool's own, read by every layout stage
 LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
 export LAYOUT_HOOKS
+
+# equivalence of a layout netlist with an earlier one of the same top, for an
+# ECO that keeps the registers
+NETLIST_EQUIVALENCE_RUN = TOP=$(TOP) GOLDEN=$(NETLIST_GOLDEN) CANDIDATE=$(NETLIST_CANDIDATE) \
+	LIB_FILES="$(CELL_LIBS)" MACRO_LIB_FILES="$(MACRO_LIBS)" CLOCKS="$(CLOCKS)" THREADS=$(THREADS) BUDGET=1800 \
+	bash $(CURDIR)/tools/netlist_equivalence.sh $(NETLIST_EQUIVALENCE_DIR)
