@@ -103,6 +103,7 @@ export LIB_FILES LEF_FILES DONT_USE LIB_FILES_FAST LIB_FILES_TYPICAL
 include tools/tools.mk
 include model/model.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
