@@ -386,49 +386,56 @@ top_ir:
 floorplan_placed:
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(BUILD_DIR)/9_dplace.def --lef $(LEF_FILES)
 
-# Sign-off from a clean checkout: every level to GDS, the partitions and
-# their views before the top, the sign-off command on each level in turn,
-# then the project's own checks. Every run and check goes ahead after a
-# miss, and the target fails at the end unless every level gives SIGNOFF
-# PASS and every check passes.
+# Sign-off from a clean checkout: every level to GDS, the partitions side
+# by side and their views before the top, revision B0 from A0's routed top
+# with its proof, the hand-off views of both revisions, the sign-off
+# command on each configuration in turn, then the project's own checks on
+# both revisions. Every run and check goes ahead after a miss, and the
+# target fails at the end unless every configuration gives SIGNOFF PASS and
+# every check passes.
 TOP_PARTITION_VIEWS := $(shell sed -n 's/^set partition_views //p' $(FLOW_DIR)/top/settings.tcl)
 SIGNOFF_RUNS = $(CURDIR)/build/signoff
+SIGNOFF_CONFIGS = lane distributor top top_b0
 SIGNOFF_ARGS ?=
 signoff:
-	for level in lane distributor; do
-	  $(MAKE) --no-print-directory LEVEL=$$level gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS))
-	done
-	$(MAKE) --no-print-directory LEVEL=top gds
-	mkdir -p $(SIGNOFF_RUNS)
 	failed=""
-
-	# sign-off command, one level at a time
-	for level in lane distributor top; do
-	  echo "signoff: signoff run signoff/$$level.toml"
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level $(SIGNOFF_ARGS) 2>&1 \
-	    | tee $(SIGNOFF_RUNS)/$$level.log || true
-	  tail -n 1 $(SIGNOFF_RUNS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff:$$level"
-	done
-
-	# own checks of what the command does not measure
 	run_check() {
 	  echo "signoff: $$1"
 	  "$${@:2}" || failed="$$failed $$1"
 	}
-	run_check scan_shift $(PYTHON) checks/scan_shift.py --threads $(THREADS)
-	run_check reset_xcheck $(PYTHON) checks/reset_xcheck.py --threads $(THREADS)
-	run_check flat_timing $(MAKE) --no-print-directory flat_timing
-	run_check top_ir $(MAKE) --no-print-directory top_ir
-	run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS)
-	for level in lane distributor top; do
-	  run_check floorplan:$$level $(MAKE) --no-print-directory LEVEL=$$level floorplan_placed
+
+	# partitions side by side, then the top and B0
+	$(MAKE) --no-print-directory LEVEL=lane gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS)) > build/lane.make.log 2>&1 &
+	lane=$$!
+	$(MAKE) --no-print-directory LEVEL=distributor gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS)) \
+	  > build/distributor.make.log 2>&1 &
+	distributor=$$!
+	wait $$lane
+	wait $$distributor
+	tail -n 3 build/lane.make.log build/distributor.make.log
+	$(MAKE) --no-print-directory LEVEL=top gds
+	$(MAKE) --no-print-directory b0
+	run_check b0_equivalence $(MAKE) --no-print-directory b0_equivalence
+	run_check handoff $(MAKE) --no-print-directory handoff_top
+	mkdir -p $(SIGNOFF_RUNS)
+
+	# sign-off command, one configuration at a time
+	for config in $(SIGNOFF_CONFIGS); do
+	  echo "signoff: signoff run signoff/$$config.toml"
+	  signoff run signoff/$$config.toml --out $(SIGNOFF_RUNS)/$$config $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(SIGNOFF_RUNS)/$$config.log || true
+	  tail -n 1 $(SIGNOFF_RUNS)/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff:$$config"
 	done
+
+	# own checks of what the command does not measure, on both revisions
+	run_check own_checks_a0 $(MAKE) --no-print-directory own_checks_a0
+	run_check own_checks_b0 $(MAKE) --no-print-directory own_checks_b0
 
 	if [ -n "$$failed" ]; then
 	  echo "signoff: FAIL ($${failed# })"
 	  exit 1
 	fi
-	echo "signoff: PASS, every level signed off and every own check passed"
+	echo "signoff: PASS, every configuration signed off and every own check passed"
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -436,3 +443,5 @@ clean:
 # a script of your own with the flow's settings, for inspection
 run:
 	$(PNR) $(SCRIPT)
+
+include checks/checks.mk

@@ -2,6 +2,12 @@
 
 set build $::env(FLAT_BUILD)
 set reports $::env(FLAT_REPORTS)
+# The top of another revision may come from a folder of its own
+set top_build $build/top
+if {[info exists ::env(FLAT_TOP)] && $::env(FLAT_TOP) ne ""} {
+  set top_build $::env(FLAT_TOP)
+}
+set level_builds [list lane $build/lane distributor $build/distributor top $top_build]
 file mkdir $reports
 set partitions {u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane u_distributor distributor}
 set misses {}
@@ -28,9 +34,9 @@ foreach {corner variable} {slow FLAT_SLOW_LIBS fast FLAT_FAST_LIBS} {
 }
 
 # every level's routed netlist, linked with the hierarchy kept
-foreach level {lane distributor top} {
-  puts "flat timing: reading $build/$level/final.v"
-  read_verilog [need $build/$level/final.v]
+foreach {level folder} $level_builds {
+  puts "flat timing: reading $folder/final.v"
+  read_verilog [need $folder/final.v]
 }
 if {![link_design -hier -no_black_boxes trb_top]} {
   puts "flat timing: the netlists do not link, a cell has no library"
@@ -48,8 +54,8 @@ foreach {instance level} $partitions {
 # Parasitics of the top and of each partition at its instances. The kit has
 # one set of extraction rules, so one file serves both corners.
 proc read_parasitics {} {
-  puts "flat timing: reading $::build/top/final.spef"
-  read_spef [need $::build/top/final.spef]
+  puts "flat timing: reading $::top_build/final.spef"
+  read_spef [need $::top_build/final.spef]
   foreach {instance level} $::partitions {
     puts "flat timing: reading $::build/$level/final.spef at $instance"
     read_spef -path $instance [need $::build/$level/final.spef]

@@ -58,12 +58,12 @@ def slvt_share(level, path):
     return cells, slvt
 
 
-def clock_figures(level, threads, figures=None):
+def clock_figures(level, threads, work, build, figures=None):
     """Register arrivals of each clock and corner, and the partitions' clock
     pins, from the level's routed database or from the figures of an earlier
     run."""
     if figures is None:
-        figures = write_clock_figures(level, threads)
+        figures = write_clock_figures(level, threads, work, build)
     rows = []
     lines = need(figures).read_text().splitlines()
     if lines[:1] != ["kind\tname\tmaster\tclock\tcorner\tsinks\tmin\tmean\tmax"]:
@@ -83,16 +83,15 @@ def clock_figures(level, threads, figures=None):
     return rows
 
 
-def write_clock_figures(level, threads):
-    work = REPO / "build/checks/levels_report"
+def write_clock_figures(level, threads, work, build):
     work.mkdir(parents=True, exist_ok=True)
     figures = work / f"{level}_clock.tsv"
     figures.unlink(missing_ok=True)
     log = work / f"{level}_clock.log"
     command = ["make", "-s", "--no-print-directory", "-C", str(REPO), f"LEVEL={level}", f"THREADS={threads}",
-               "run", f"SCRIPT={REPO / 'checks/levels_clock.tcl'}",
+               f"BUILD_DIR={build}", "run", f"SCRIPT={REPO / 'checks/levels_clock.tcl'}",
                f"SDC_FILE={REPO / 'constraints' / level / 'func.sdc'}"]
-    print(f"levels: reading the routed {level}, log in {log}", flush=True)
+    print(f"levels: reading the routed {level} in {build}, log in {log}", flush=True)
     result = subprocess.run(command, capture_output=True, text=True, env={**os.environ, "CLOCK_FIGURES": str(figures)})
     log.write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not figures.is_file():
@@ -121,10 +120,15 @@ def main():
                         help="netlist of a level in place of build/LEVEL/final.v")
     parser.add_argument("--figures", action="append", default=[], metavar="LEVEL=FILE",
                         help="clock figures of a level from a file of an earlier run, in place of its database")
+    parser.add_argument("--top-build", default=str(REPO / "build/top"),
+                        help="folder of the routed top, for another revision than A0")
+    parser.add_argument("--work", default=str(REPO / "build/checks/levels_report"))
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     levels = [level for level in LEVELS if level in (args.level or LEVELS)]
-    netlists = {level: REPO / "build" / level / "final.v" for level in LEVELS}
+    builds = {level: REPO / "build" / level for level in LEVELS}
+    builds["top"] = Path(args.top_build).resolve()
+    netlists = {level: builds[level] / "final.v" for level in LEVELS}
     figures = {}
     for option, table in ((args.netlist, netlists), (args.figures, figures)):
         for entry in option:
@@ -155,7 +159,9 @@ def main():
                 misses.append(f"{level} SLVT {share:.1f} %")
 
         # insertion delay and skew at each level's own registers
-        rows = {level: clock_figures(level, args.threads, figures.get(level)) for level in levels}
+        rows = {level: clock_figures(level, args.threads, Path(args.work).resolve(), builds[level],
+                                     figures.get(level))
+                for level in levels}
         print(f"levels: {'level':<12} {'clock':<5} {'corner':<6} {'sinks':>6} {'min':>8} {'mean':>8} {'max':>8} "
               f"{'skew':>8}  (ps)")
         means = {}

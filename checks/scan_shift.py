@@ -259,9 +259,9 @@ def explain(outputs, stimulus, bit, length):
     return "no length near the expected one matches the output"
 
 
-def run_level(level, netlists, threads, seed):
+def run_level(level, netlists, records, threads, seed, work):
     print(f"scan shift: {level}")
-    work = REPO / "build/checks/scan_shift" / level
+    work = work / level
     work.mkdir(parents=True, exist_ok=True)
 
     # read the netlists of the level and of its partitions
@@ -281,12 +281,12 @@ def run_level(level, netlists, threads, seed):
         modules[master] = inner
         partitions[master] = inner
         traced = trace(inner, {}, {})
-        check_record(partition, traced)
+        check_record(partition, traced, records[partition])
         partition_chains[master] = {bit: (c["length"], c["inversions"]) for bit, c in traced.items()}
 
     # trace the chains and hold them to the stitching's record
     chains = trace(top, partitions, partition_chains)
-    check_record(level, chains)
+    check_record(level, chains, records[level])
     for bit, chain in sorted(chains.items()):
         where = ", ".join(f"{instance} chain {inner}" for instance, inner in chain["segments"])
         print(f"scan shift: {level} chain {bit}: {chain['length']} flops{', through ' + where if where else ''}")
@@ -312,10 +312,11 @@ def run_level(level, netlists, threads, seed):
     return judge(level, lines, chains, stimulus, width)
 
 
-def check_record(level, chains):
+def check_record(level, chains, path):
     """The traced chain must hold exactly the flops that the stitching
     recorded, since a flop missing from both would pass the shift."""
-    record = read_record(REPO / "build" / level / "8_gplace.chains")
+    print(f"scan shift: holding the {level} chains to {path}", flush=True)
+    record = read_record(path)
     for bit, chain in chains.items():
         if not chain["flops"] and bit not in record:
             continue
@@ -334,21 +335,26 @@ def main():
                         help="level to simulate, every level if none is given")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",
                         help="netlist of a level in place of build/LEVEL/final.v")
+    parser.add_argument("--record", action="append", default=[], metavar="LEVEL=FILE",
+                        help="chains that the stitching recorded, in place of build/LEVEL/8_gplace.chains")
+    parser.add_argument("--work", default=str(REPO / "build/checks/scan_shift"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     netlists = {level: REPO / "build" / level / "final.v" for level in ("lane", "distributor", "top")}
-    for entry in args.netlist:
-        level, _, path = entry.partition("=")
-        if level not in netlists or not path:
-            sys.exit(f"scan shift: FAIL, cannot read --netlist {entry}")
-        netlists[level] = Path(path).resolve()
+    records = {level: REPO / "build" / level / "8_gplace.chains" for level in netlists}
+    for option, table in (("--netlist", netlists), ("--record", records)):
+        for entry in getattr(args, option[2:]):
+            level, _, path = entry.partition("=")
+            if level not in table or not path:
+                sys.exit(f"scan shift: FAIL, cannot read {option} {entry}")
+            table[level] = Path(path).resolve()
 
     failed = []
     for level in args.level or ["lane", "distributor", "top"]:
         try:
-            missed = run_level(level, netlists, args.threads, args.seed)
+            missed = run_level(level, netlists, records, args.threads, args.seed, Path(args.work).resolve())
             failed += [f"{level} chain {bit}" for bit in missed]
         except (Miss, netlist.NetlistError, cell_models.ModelError, OSError) as error:
             print(f"scan shift: {level}: {error}")

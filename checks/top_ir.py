@@ -188,13 +188,32 @@ def read_partition_lef(path, macro, routing):
 
 # Configuration and powers
 
-def read_config(path):
+def expand(text, variables, path):
+    """A configuration's path with its [vars] entries and $FLOW_HOME or
+    $PDK_ROOT put in."""
+    def value(match):
+        name = match.group(1)
+        if name in variables:
+            return str(variables[name])
+        if name == "FLOW_HOME":
+            return str(FLOW_HOME)
+        if name == "PDK_ROOT" and name in os.environ:
+            return os.environ[name]
+        raise Miss(f"{path}: no value for ${name} in {text}")
+    return re.sub(r"\$(\w+)", value, text)
+
+
+def read_config(path, defines):
     with open(need(path), "rb") as handle:
         config = tomllib.load(handle)
+    unknown = sorted(set(defines) - set(config.get("vars", {})))
+    if unknown:
+        raise Miss(f"{path}: no [vars] entry {unknown[0]} to set")
+    variables = {**config.get("vars", {}), **defines}
     limits = config.get("include")
     if not limits:
         raise Miss(f"{path}: no included limits file")
-    with open(need(REPO / limits), "rb") as handle:
+    with open(need(REPO / expand(limits, variables, path)), "rb") as handle:
         limit_values = tomllib.load(handle)
     limit = limit_values.get("limits", {}).get("ir_drop_pct")
     if limit is None:
@@ -208,7 +227,8 @@ def read_config(path):
         if "report" in macro:
             if "lef" not in macro:
                 raise Miss(f"{path}: macro {macro['name']} has a report but no LEF")
-            partitions[macro["name"]] = {"lef": REPO / macro["lef"], "report": REPO / macro["report"]}
+            partitions[macro["name"]] = {"lef": REPO / expand(macro["lef"], variables, path),
+                                         "report": REPO / expand(macro["report"], variables, path)}
     if not partitions:
         raise Miss(f"{path}: no hardened partitions under [[macro]]")
     return float(limit), sources, partitions
@@ -869,6 +889,8 @@ def main():
                         help="take the partitions at zero power, to compare with the sign-off command")
     parser.add_argument("--buffer-macros-alone", action="store_true",
                         help="take each buffer macro at the configured power alone, without its Liberty power")
+    parser.add_argument("-D", "--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="set an entry of the configuration's [vars], as the sign-off command takes it")
     parser.add_argument("--sheet", action="append", default=[], metavar="LAYER=OHMS",
                         help="replace a layer's sheet resistance")
     arguments = parser.parse_args()
@@ -888,7 +910,10 @@ def main():
         say("from " + "; ".join(f"{name}: {' '.join(layers)}" for name, layers in origins.items()))
 
         # limits, bumps and partitions
-        limit, sources, partition_views = read_config(arguments.config)
+        say(f"configuration {shown(arguments.config)}, layout {shown(arguments.def_path)}, "
+            f"sign-off run {shown(arguments.top_run)}")
+        defines = dict(item.partition("=")[::2] for item in arguments.define)
+        limit, sources, partition_views = read_config(arguments.config, defines)
         say(f"limit {limit:.1f} % of {SUPPLY_VOLTS} V on each net; "
             + ", ".join(f"{len(sources[net])} bumps on {net}" for net in NETS))
 

@@ -17,7 +17,7 @@ B0_MAKE = $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(B0_DIR) B0_FROM=$(B
 	PARTITION_VIEW_FILES="$(call b0_views,_SS.lib) $(call b0_views,.lef)" \
 	MACRO_GDS="$(foreach level,lane distributor,$(B0_PARTITIONS)/$(level)/final.gds)"
 
-.PHONY: b0 b0_start b0_outline b0_route b0_gds b0_equivalence b0_proof b0_check b0_check_run
+.PHONY: b0 b0_start b0_outline b0_route b0_gds b0_equivalence b0_proof b0_check
 
 # B0 starts from A0's routed top, which make brings up to date first unless
 # B0_FROM names another
@@ -66,10 +66,7 @@ b0_proof:
 	touch $(BUILD_DIR)/b0_equivalence.ok
 	$(call stage_end,b0_equivalence)
 
-# Outline, pins, control logic and the channel limit of B0 against A0
+# Outline, pins, control logic and the channel limit of B0 against A0, by
+# the floorplan check's B0 mode
 b0_check: b0
-	$(B0_MAKE) b0_check_run
-
-b0_check_run:
-	$(PYTHON) $(ECO_DIR)/check_b0.py $(B0_FROM)/final.def $(BUILD_DIR)/final.def --lef $(LEF_FILES) 2>&1 \
-		| tee $(LOG_DIR)/b0_check.log
+	$(MAKE) --no-print-directory LEVEL=top own_floorplan_b0

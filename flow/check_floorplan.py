@@ -48,6 +48,11 @@ EDGES = {
 FLOP = re.compile(r"^(S?DFF|SDF)")
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+PIN_TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+STRIP_UNIT = re.compile(r"lane_logic\\?\[(\d)\\?\]\.(u_loop_filter|u_output_stage)\.")
 
 
 class Faults:
@@ -111,7 +116,8 @@ def read_def(path):
     text = open(need(path)).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design = {"die": die, "rows": [], "components": {}, "pins": {}, "nets": {}, "regions": {}, "wires": []}
+    design = {"die": die, "units": units, "rows": [], "components": {}, "pins": {}, "nets": {}, "regions": {},
+              "wires": []}
     for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
         site, x, y, count, rows, step, _ = match.groups()
         x, y = float(x) / units, float(y) / units
@@ -132,7 +138,7 @@ def read_def(path):
     for match in re.finditer(r"^\s+- (\S+) \+ NET (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
         name, _, rest = match.groups()
         layer = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", rest)
-        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) ?(\w*)", rest)
         use = re.search(r"\+ USE (\w+)", rest)
         direction = re.search(r"\+ DIRECTION (\w+)", rest)
         design["pins"][name] = {
@@ -140,11 +146,17 @@ def read_def(path):
             "layer": layer.group(1) if layer else None,
             "at": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
             "use": use.group(1) if use else "SIGNAL",
+            "shapes": [(shape[0], *(int(v) for v in shape[1:]))
+                       for shape in re.findall(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", rest)],
+            "point": (int(place.group(1)), int(place.group(2))) if place else None,
+            "orient": place.group(3) if place else None,
         }
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for match in re.finditer(r"^\s+- (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
         name, rest = match.groups()
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+        # connections only, since the points of routed wires have the same form
+        connections = re.split(r"\s\+\s", rest, maxsplit=1)[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
         design["wires"] += [(name, layer) for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", rest)]
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
     if section:
@@ -227,15 +239,70 @@ def clock_root(design, masters, drivers, instance, pin):
     return None
 
 
+def pin_box(data):
+    """Box of a pin's shapes around its point, in database units."""
+    boxes = []
+    turn = PIN_TURNS[data["orient"]]
+    for _, x0, y0, x1, y1 in data["shapes"]:
+        corners = [turn(x0, y0), turn(x1, y1)]
+        boxes.append((min(c[0] for c in corners), min(c[1] for c in corners),
+                      max(c[0] for c in corners), max(c[1] for c in corners)))
+    x, y = data["point"]
+    return (x + min(b[0] for b in boxes), y + min(b[1] for b in boxes),
+            x + max(b[2] for b in boxes), y + max(b[3] for b in boxes))
+
+
+def strip_fault(name, unit, unit_box, lane_boxes):
+    """A loop filter cell must lie under its lane and an output stage cell
+    above it."""
+    x0, y0, x1, y1 = unit_box
+    lane_box = lane_boxes[int(unit.group(1))]
+    below = unit.group(2) == "u_loop_filter"
+    margin = 1e-3
+    if x0 < lane_box[0] - margin or x1 > lane_box[2] + margin or \
+            (y1 > lane_box[1] + margin if below else y0 < lane_box[3] - margin):
+        return f"{name} is not {'under' if below else 'above'} lane {unit.group(1)}"
+    return None
+
+
+def check_top_pins(design, masters, components, distributor, lane_boxes, faults):
+    # each lane's pins above the lane, the FFT pins under their distributor pins
+    found = []
+    for index, (x0, _, x1, _) in enumerate(lane_boxes):
+        for pin, data in design["pins"].items():
+            if pin.startswith(f"lane{index}_") and not x0 <= data["at"][0] <= x1:
+                found.append(f"{pin} at x = {data['at'][0]:.3f} is not above lane {index}")
+    origin = components[distributor]["origin"]
+    pins = masters["trb_distributor"]["pins"]
+    worst = 0.0
+    for pin, data in design["pins"].items():
+        match = re.match(r"fft_data\[(\d+)\]$", pin)
+        if match:
+            rect = pins[f"in_data[{match.group(1)}]"][1]
+            worst = max(worst, abs(data["at"][0] - (origin[0] + (rect[0] + rect[2]) / 2)))
+    print(f"floorplan check: FFT pins lie up to {worst:.3f} um beside their distributor pins")
+    if worst > PLAIN_WIDTH / 2:
+        found.append(f"an FFT pin lies {worst:.3f} um beside its distributor pin")
+    faults.verdict("top_pins", found)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(CHAINS))
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="*", default=os.environ.get("LEF_FILES", "").split())
+    parser.add_argument("--revision", choices=["A0", "B0"], default="A0",
+                        help="B0 holds the shrunk top's routed DEF to A0's")
+    parser.add_argument("--a0-def", help="A0's DEF, which B0 is held to")
     args = parser.parse_args()
     level = args.level
 
-    print(f"floorplan check: {level}, reading {args.def_file}")
+    if args.revision == "B0":
+        if level != "top" or not args.a0_def:
+            sys.exit("floorplan check: revision B0 is a top and needs --a0-def")
+        print(f"floorplan check: {level} revision B0, reading {args.def_file} against A0's {args.a0_def}")
+    else:
+        print(f"floorplan check: {level}, reading {args.def_file}")
     settings = read_settings(level)
     limits = tomllib.load(open(need(REPO / "signoff" / f"{level}.limits.toml"), "rb"))
     if not args.lef:
@@ -444,7 +511,9 @@ def main():
             found.append(f"{name} is on no chain")
     faults.verdict("scan", found)
 
-    if level == "top":
+    if level == "top" and args.revision == "B0":
+        check_b0(design, read_def(args.a0_def), masters, sites, settings, components, macros, faults)
+    elif level == "top":
         check_top(design, masters, sites, settings, components, macros, faults)
 
     if faults.failed:
@@ -473,24 +542,7 @@ def check_top(design, masters, sites, settings, components, macros, faults):
     lane_boxes = [box(design, masters, n) for n in lanes]
     partition_boxes = lane_boxes + [box(design, masters, distributor)]
 
-    # each lane's pins above the lane, the FFT pins under their distributor pins
-    found = []
-    for index, (x0, _, x1, _) in enumerate(lane_boxes):
-        for pin, data in design["pins"].items():
-            if pin.startswith(f"lane{index}_") and not x0 <= data["at"][0] <= x1:
-                found.append(f"{pin} at x = {data['at'][0]:.3f} is not above lane {index}")
-    origin = components[distributor]["origin"]
-    pins = masters["trb_distributor"]["pins"]
-    worst = 0.0
-    for pin, data in design["pins"].items():
-        match = re.match(r"fft_data\[(\d+)\]$", pin)
-        if match:
-            rect = pins[f"in_data[{match.group(1)}]"][1]
-            worst = max(worst, abs(data["at"][0] - (origin[0] + (rect[0] + rect[2]) / 2)))
-    print(f"floorplan check: FFT pins lie up to {worst:.3f} um beside their distributor pins")
-    if worst > PLAIN_WIDTH / 2:
-        found.append(f"an FFT pin lies {worst:.3f} um beside its distributor pin")
-    faults.verdict("top_pins", found)
+    check_top_pins(design, masters, components, distributor, lane_boxes, faults)
 
     # B0 keeps every partition and every north and south pin out of its east tenth
     found = []
@@ -511,14 +563,11 @@ def check_top(design, masters, sites, settings, components, macros, faults):
         if component["origin"] is None:
             continue
         x0, y0, x1, y1 = box(design, masters, name)
-        unit = re.match(r"lane_logic\\?\[(\d)\\?\]\.(u_loop_filter|u_output_stage)\.", name)
+        unit = STRIP_UNIT.match(name)
         if unit:
-            lane_box = lane_boxes[int(unit.group(1))]
-            below = unit.group(2) == "u_loop_filter"
-            margin = 1e-3
-            if x0 < lane_box[0] - margin or x1 > lane_box[2] + margin or \
-                    (y1 > lane_box[1] + margin if below else y0 < lane_box[3] - margin):
-                found.append(f"{name} is not {'under' if below else 'above'} lane {unit.group(1)}")
+            fault = strip_fault(name, unit, (x0, y0, x1, y1), lane_boxes)
+            if fault:
+                found.append(fault)
         elif re.match(r"(u_apb_bridge|u_regs|u_core_reset_sync|u_apb_reset_sync)\.", name):
             if x0 < control_west - 1e-3:
                 found.append(f"{name} lies west of the control column at {control_west:.3f}")
@@ -544,6 +593,146 @@ def check_top(design, masters, sites, settings, components, macros, faults):
                for y0, y1 in {(s[1], s[3]) for s in strips}]
     planned.append((row_east, lane_boxes[0][1], shrunk, lane_boxes[0][3]))
     side, at = largest_empty_square(b0, partition_boxes + planned)
+    print(f"floorplan check: B0 largest plain square {side:.2f} um near ({at[0]:.1f}, {at[1]:.1f})")
+    if side > PLAIN_WIDTH:
+        found.append(f"B0 has a plain area {side:.2f} um wide near ({at[0]:.1f}, {at[1]:.1f})")
+    faults.verdict("plain_areas", found)
+
+
+def check_b0(design, a0, masters, sites, settings, components, macros, faults):
+    die = design["die"]
+    old = a0["die"]
+    units = design["units"]
+    if a0["units"] != units:
+        sys.exit(f"floorplan check: A0's DEF has {a0['units']:.0f} units a micron, B0's {units:.0f}")
+    signal = {revision: {n: d for n, d in pins.items() if d["use"] not in ("POWER", "GROUND")}
+              for revision, pins in (("A0", a0["pins"]), ("B0", design["pins"]))}
+
+    # outline: A0's die with the east edge at 0.9 of its width, floored to
+    # the site grid
+    found = []
+    shrink = float(settings["shrink"])
+    site_width = min(size[0] for size in sites.values() if size[1] > 0.2)
+    edge = old[0] + math.floor(shrink * (old[2] - old[0]) / site_width + 1e-6) * site_width
+    print(f"floorplan check: A0 outline {old[2] - old[0]:.3f} x {old[3] - old[1]:.3f} um, B0 outline "
+          f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, B0's east edge due at x = {edge:.3f}")
+    expected = (old[0], old[1], edge, old[3])
+    if any(abs(a - b) > 0.5 / units for a, b in zip(die, expected)):
+        found.append(f"B0's die is ({', '.join(f'{v:.3f}' for v in die)}), "
+                     f"due ({', '.join(f'{v:.3f}' for v in expected)})")
+    faults.verdict("b0_outline", found)
+
+    # pins: north, south and west ones as in A0, east ones on the new edge
+    # in A0's order, on A0's layer and shape and at A0's height
+    found = []
+    for name in sorted(set(signal["A0"]) ^ set(signal["B0"])):
+        found.append(f"{name} is a pin of {'A0' if name in signal['A0'] else 'B0'} only")
+    east = []
+    kept = 0
+    edge_dbu = round(die[2] * units)
+    for name in sorted(set(signal["A0"]) & set(signal["B0"])):
+        before, after = signal["A0"][name], signal["B0"][name]
+        if before["point"] is None or after["point"] is None or not before["shapes"] or not after["shapes"]:
+            found.append(f"{name} has no place or shape in {'A0' if before['point'] is None else 'B0'}")
+            continue
+        fields = ["direction", "use", "shapes", "orient"]
+        if side_of(a0, name) != "east":
+            kept += 1
+            changed = [field for field in fields + ["point"] if before[field] != after[field]]
+            if changed:
+                found.append(f"{name} changed its {', '.join(changed)}: {before['point']} {before['shapes']} "
+                             f"in A0, {after['point']} {after['shapes']} in B0")
+            continue
+        east.append(name)
+        changed = [field for field in fields if before[field] != after[field]]
+        if changed:
+            found.append(f"east pin {name} changed its {', '.join(changed)}")
+        if after["point"][1] != before["point"][1]:
+            found.append(f"east pin {name} moved from y = {before['point'][1] / units:.3f} "
+                         f"to {after['point'][1] / units:.3f}")
+        reach = pin_box(after)[2]
+        if reach != edge_dbu:
+            found.append(f"east pin {name} ends at x = {reach / units:.3f}, not on B0's east edge at {die[2]:.3f}")
+    order = {revision: sorted(east, key=lambda n: (signal[revision][n]["point"][1], n)) for revision in signal}
+    if order["A0"] != order["B0"]:
+        moved = next(a for a, b in zip(order["A0"], order["B0"]) if a != b)
+        found.append(f"the east pins are not in A0's order, first at {moved}")
+    print(f"floorplan check: {kept} north, south and west pins kept, {len(east)} east pins moved")
+    if not east:
+        found.append("A0 has no east pins")
+    faults.verdict("b0_pins", found)
+
+    # partitions where A0 has them
+    found = []
+    a0_macros = sorted(n for n, c in a0["components"].items() if masters[c["master"]]["class"] == "BLOCK")
+    if sorted(macros) != a0_macros:
+        found.append(f"B0 has the partitions {sorted(macros)}, A0 {a0_macros}")
+    for name in sorted(set(macros) & set(a0_macros)):
+        before, after = a0["components"][name], components[name]
+        changed = [key for key in ("master", "origin", "orient", "status") if before[key] != after[key]]
+        if changed:
+            found.append(f"{name} changed its {', '.join(changed)}: {before['origin']} {before['orient']} in A0, "
+                         f"{after['origin']} {after['orient']} in B0")
+    faults.verdict("b0_partitions", found)
+
+    # every cell inside the die, the control logic among them
+    found = []
+    margin = 0.5 / units
+    lanes = sorted(n for n in macros if components[n]["master"] == "trb_lane")
+    distributor = next(n for n in macros if components[n]["master"] == "trb_distributor")
+    lane_boxes = [box(design, masters, n) for n in lanes]
+    partition_boxes = lane_boxes + [box(design, masters, distributor)]
+    row_east = max(b[2] for b in lane_boxes)
+    control = re.compile(r"^(u_apb_bridge|u_regs|u_core_reset_sync|u_apb_reset_sync)\.|^core_rst_n")
+    control_cells = 0
+    east_of_lanes = 0
+    for name, component in components.items():
+        if component["origin"] is None:
+            found.append(f"{name} is not placed")
+            continue
+        x0, y0, x1, y1 = box(design, masters, name)
+        if x0 < die[0] - margin or y0 < die[1] - margin or x1 > die[2] + margin or y1 > die[3] + margin:
+            found.append(f"{name} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) is not inside B0's die")
+        if control.match(name):
+            control_cells += 1
+            east_of_lanes += x0 >= row_east - margin
+    print(f"floorplan check: {control_cells} control cells, {east_of_lanes} of them east of lane 3 "
+          f"(x >= {row_east:.3f})")
+    if control_cells == 0:
+        found.append("no control cells found")
+    faults.verdict("b0_inside", found)
+
+    check_top_pins(design, masters, components, distributor, lane_boxes, faults)
+
+    # north and south pins clear of B0's own east tenth
+    found = []
+    tenth = die[0] + shrink * (die[2] - die[0])
+    east_end = 0.0
+    for name, data in signal["B0"].items():
+        if data["point"] is None or not data["shapes"] or side_of(design, name) not in ("north", "south"):
+            continue
+        reach = pin_box(data)[2] / units
+        east_end = max(east_end, reach)
+        if reach > tenth:
+            found.append(f"{name} ends at x = {reach:.3f}, in B0's east tenth from {tenth:.3f}")
+    print(f"floorplan check: north and south pins end by x = {east_end:.3f}, B0's east tenth starts at {tenth:.3f}")
+    faults.verdict("b0_tenth", found)
+
+    # loop filters under and output stages above their lanes, as in A0
+    found = []
+    for name, component in components.items():
+        unit = STRIP_UNIT.match(name)
+        if unit and component["origin"] is not None:
+            fault = strip_fault(name, unit, box(design, masters, name), lane_boxes)
+            if fault:
+                found.append(fault)
+    faults.verdict("regions", found)
+
+    # plain areas: the largest square with no logic in B0 as routed
+    found = []
+    logic = [box(design, masters, n) for n in components
+             if n not in macros and components[n]["origin"] and not NOT_LOGIC.match(components[n]["master"])]
+    side, at = largest_empty_square(die, partition_boxes + logic)
     print(f"floorplan check: B0 largest plain square {side:.2f} um near ({at[0]:.1f}, {at[1]:.1f})")
     if side > PLAIN_WIDTH:
         found.append(f"B0 has a plain area {side:.2f} um wide near ({at[0]:.1f}, {at[1]:.1f})")

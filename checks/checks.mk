@@ -1,0 +1,76 @@
+# Own checks of both revisions
+
+# Routed tops of the revisions, the configurations and sign-off runs that
+# give their bumps and powers, and the folders of the checks' own runs.
+# B0 has no placement of its own, so its chains are held to A0's stitching.
+OWN_TOP_a0 ?= $(CURDIR)/build/top
+OWN_TOP_b0 ?= $(CURDIR)/build/top_b0
+OWN_CONFIG_a0 ?= signoff/top.toml
+OWN_CONFIG_b0 ?= signoff/top_b0.toml
+OWN_RUN_a0 ?= $(CURDIR)/build/signoff/top
+OWN_RUN_b0 ?= $(CURDIR)/build/signoff/top_b0
+OWN_CHAINS_a0 ?= $(OWN_TOP_a0)/8_gplace.chains
+OWN_CHAINS_b0 ?= $(OWN_CHAINS_a0)
+OWN_CHECKS_a0 ?= $(CURDIR)/build/checks
+OWN_CHECKS_b0 ?= $(CURDIR)/build/checks_b0
+
+.PHONY: own_checks_a0 own_checks_b0 own_floorplan_b0
+
+# Every check runs after a miss, and the target fails at the end naming
+# each one that missed. $(1) is the revision.
+define own_checks_begin
+@mkdir -p $(OWN_CHECKS_$(1))
+failed=""
+run_check() {
+  echo "own checks $(1): $$1"
+  "$${@:2}" 2>&1 | tee $(OWN_CHECKS_$(1))/$$1.log || failed="$$failed $$1"
+}
+endef
+
+define own_checks_end
+if [ -n "$$failed" ]; then
+  echo "own checks $(1): FAIL ($${failed# })"
+  exit 1
+fi
+echo "own checks $(1): PASS"
+endef
+
+# checks of a revision's routed top with the partitions' routed builds
+define own_top_checks
+run_check scan_shift $(PYTHON) checks/scan_shift.py $(if $(filter b0,$(1)),--level top) --threads $(THREADS) \
+  --netlist top=$(OWN_TOP_$(1))/final.v --record top=$(OWN_CHAINS_$(1)) --work $(OWN_CHECKS_$(1))/scan_shift
+run_check reset_xcheck_gates $(PYTHON) checks/reset_xcheck.py --gates --threads $(THREADS) \
+  --netlist top=$(OWN_TOP_$(1))/final.v --work $(OWN_CHECKS_$(1))/reset_xcheck_gates
+run_check flat_timing env FLAT_BUILD=$(CURDIR)/build FLAT_TOP=$(OWN_TOP_$(1)) \
+  FLAT_REPORTS=$(OWN_CHECKS_$(1))/flat_timing FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" \
+  FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" $(PNR) $(CURDIR)/checks/flat_timing.tcl
+run_check top_ir $(PYTHON) checks/top_ir.py --buffer-macros-alone --config $(OWN_CONFIG_$(1)) \
+  --def $(OWN_TOP_$(1))/final.def --top-run $(OWN_RUN_$(1))
+run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS) --top-build $(OWN_TOP_$(1)) \
+  --work $(OWN_CHECKS_$(1))/levels_report
+endef
+
+# A0 with the partitions' own checks, the RTL's four-state run and the
+# placed floorplans of every level
+own_checks_a0:
+	$(call own_checks_begin,a0)
+	$(call own_top_checks,a0)
+	run_check reset_xcheck $(PYTHON) checks/reset_xcheck.py --threads $(THREADS) \
+	  --work $(OWN_CHECKS_a0)/reset_xcheck
+	for level in lane distributor; do
+	  run_check floorplan_$$level $(MAKE) --no-print-directory LEVEL=$$level floorplan_placed
+	done
+	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_a0) floorplan_placed
+	$(call own_checks_end,a0)
+
+# B0's top alone, since it shares the partitions and the RTL with A0
+own_checks_b0:
+	$(call own_checks_begin,b0)
+	$(call own_top_checks,b0)
+	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top own_floorplan_b0
+	$(call own_checks_end,b0)
+
+# B0's routed top against A0's, with the top's views
+own_floorplan_b0:
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py top $(OWN_TOP_b0)/final.def --revision B0 \
+	  --a0-def $(OWN_TOP_a0)/final.def --lef $(LEF_FILES)
