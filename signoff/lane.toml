@@ -7,6 +7,44 @@ synth = "build/lane/1_synth.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+# The testbench with the clock gate checks bound into the design, for coverage and mutants
+[[extra_bench]]
+top = "trb_tb"
+files = [
+  "rtl/trb_pkg.sv",
+  "rtl/trb_select_plane.sv",
+  "rtl/trb_select_net.sv",
+  "rtl/trb_distributor.sv",
+  "rtl/trb_sync2.sv",
+  "rtl/trb_reset_sync.sv",
+  "rtl/trb_loop_filter.sv",
+  "rtl/trb_output_stage.sv",
+  "rtl/trb_apb_bridge.sv",
+  "rtl/trb_regs.sv",
+  "rtl/trb_top.sv",
+  "tb/trb_model_pkg.sv",
+  "tb/trb_bench_pkg.sv",
+  "tb/trb_gate_check.sv",
+  "tb/trb_output_hold_check.sv",
+  "tb/trb_test_enable_check.sv",
+  "tb/trb_regs_gate_check.sv",
+  "tb/trb_gate_binds.sv",
+  "tb/trb_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=loop",
+  "+test=timing",
+  "+test=grid",
+  "+test=frames",
+  "+test=saturation",
+  "+test=commit",
+  "+test=reset_traffic",
+  "+test=reset_min",
+  "+test=reset_apb",
+  "+test=random"
+]
+
 # Modes
 [[mode]]
 name = "func"

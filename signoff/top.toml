@@ -7,6 +7,33 @@ synth = "build/top/1_synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# The testbench with the clock gate checks bound into the design, for coverage and mutants
+[[extra_bench]]
+top = "trb_tb"
+files = [
+  "tb/trb_model_pkg.sv",
+  "tb/trb_bench_pkg.sv",
+  "tb/trb_gate_check.sv",
+  "tb/trb_output_hold_check.sv",
+  "tb/trb_test_enable_check.sv",
+  "tb/trb_regs_gate_check.sv",
+  "tb/trb_gate_binds.sv",
+  "tb/trb_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=loop",
+  "+test=timing",
+  "+test=grid",
+  "+test=frames",
+  "+test=saturation",
+  "+test=commit",
+  "+test=reset_traffic",
+  "+test=reset_min",
+  "+test=reset_apb",
+  "+test=random"
+]
+
 # Modes
 [[mode]]
 name = "func"

@@ -8,6 +8,33 @@ synth = "build/top/1_synth.v"
 def = "build/top_b0/final.def"
 gds = "build/top_b0/final.gds"
 
+# The testbench with the clock gate checks bound into the design, for coverage and mutants
+[[extra_bench]]
+top = "trb_tb"
+files = [
+  "tb/trb_model_pkg.sv",
+  "tb/trb_bench_pkg.sv",
+  "tb/trb_gate_check.sv",
+  "tb/trb_output_hold_check.sv",
+  "tb/trb_test_enable_check.sv",
+  "tb/trb_regs_gate_check.sv",
+  "tb/trb_gate_binds.sv",
+  "tb/trb_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=loop",
+  "+test=timing",
+  "+test=grid",
+  "+test=frames",
+  "+test=saturation",
+  "+test=commit",
+  "+test=reset_traffic",
+  "+test=reset_min",
+  "+test=reset_apb",
+  "+test=random"
+]
+
 # What the ECO keeps of A0's routed top
 [frozen]
 start = "build/top/final.def"
