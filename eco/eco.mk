@@ -17,7 +17,7 @@ B0_MAKE = $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(B0_DIR) B0_FROM=$(B
 	PARTITION_VIEW_FILES="$(call b0_views,_SS.lib) $(call b0_views,.lef)" \
 	MACRO_GDS="$(foreach level,lane distributor,$(B0_PARTITIONS)/$(level)/final.gds)"
 
-.PHONY: b0 b0_start b0_outline b0_route b0_gds b0_equivalence b0_proof b0_check
+.PHONY: b0 b0_start b0_outline b0_route b0_gds b0_equivalence b0_proof b0_check b0_picture b0_picture_run
 
 # B0 starts from A0's routed top, which make brings up to date first unless
 # B0_FROM names another
@@ -70,3 +70,16 @@ b0_proof:
 # the floorplan check's B0 mode
 b0_check: b0
 	$(MAKE) --no-print-directory LEVEL=top own_floorplan_b0
+
+# B0's routed layout as pictures, the small one for the README
+B0_PICTURE ?= $(CURDIR)/runs/top_b0_routed.png
+B0_SMALL_PICTURE ?= $(CURDIR)/runs/top_b0_routed_small.png
+b0_picture: b0
+	$(B0_MAKE) b0_picture_run
+
+b0_picture_run:
+	mkdir -p $(BUILD_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE=$(B0_PICTURE) DEF_FILE=$(BUILD_DIR)/final.def \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(BUILD_DIR)/logs/picture.log
+	QT_QPA_PLATFORM=offscreen PICTURE=$(B0_SMALL_PICTURE) PICTURE_RESOLUTION=0.5 DEF_FILE=$(BUILD_DIR)/final.def \
+		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/picture.log
