@@ -121,7 +121,7 @@ The last column names the testbench run, the model check or the run record that 
      - The VSS bump column at x = 329.0 lies east of B0's edge at 313.74, so B0 has 28 VSS feed points against 32 for VDD.
      - medium
      - B0's sign-off takes B0's own bump set without that column, and its drop is judged on it.
-     - B0's sign-off drop check
+     - the project's own drop check on B0 with that bump set (checks/top_ir.py), since sign-off's drop check is open at the top
    * - R4-5
      - Plane 0 at x = 7.8 feeds lane 3, whose inputs run to x = 305.9, a top wire of about 309 um against the 290 um of the first plan.
      - medium

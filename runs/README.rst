@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something.
 Slack figures are at the slow corner in func unless a row says otherwise, in ps.
-Overflow is the count of crowded gcells at global route, and DRC the router's violations after detailed routing.
+Overflow is the count of crowded gcells at global route, DRC the router's violations after detailed routing, and hold cells the cells that hold repair added.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +14,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - WNS
      - TNS
      - Hold
+     - Hold cells
      - Overflow
      - DRC
      - Area (um2)
@@ -24,6 +25,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +15.4
      - 0
      - not repaired
+     - none
      - 0 (trial route)
      - not routed
      - 7,743.6 die, 53.8%
@@ -34,6 +36,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +72.4
      - 0
      - not repaired
+     - none
      - 8,980
      - not routed
      - 4,521.3 die, 57.4%
@@ -44,6 +47,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +78.0
      - 0
      - not repaired
+     - none
      - 0
      - not routed
      - 5,474.9 die, 51.0%
@@ -54,6 +58,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - -45.3
      - -209.3
      - not repaired
+     - none
      - not routed
      - not routed
      - 50,757 die
@@ -64,6 +69,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - -78.2
      - -1,783.1
      - not repaired
+     - none
      - not routed
      - not routed
      - 53,737 die
@@ -74,6 +80,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +26.1
      - 0
      - not repaired
+     - none
      - 0 (trial route)
      - not routed
      - 53,737 die
@@ -84,6 +91,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +16.4
      - 0
      - +6.9 (FF)
+     - 1,525
      - 0
      - 0
      - 7,743.6 die, 56.9%
@@ -94,6 +102,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +21.3
      - 0
      - +8.0 (FF)
+     - 1,525
      - 0
      - 0
      - 7,743.6 die, 56.9%
@@ -104,6 +113,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +36.2
      - 0
      - +7.8 (FF)
+     - not counted
      - 0
      - 0
      - 5,474.9 die, 57.3%
@@ -114,6 +124,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +13.8
      - 0
      - +6.5 (FF)
+     - not counted
      - 0
      - 0
      - 53,737 die, 73.3%
@@ -124,6 +135,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +42.3
      - 0
      - +8.6 (FF)
+     - 1,819
      - 0
      - 0
      - 5,474.9 die, 58.7%
@@ -134,6 +146,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +27.8
      - 0
      - +7.7 (FF)
+     - not counted
      - 0
      - 0
      - 53,737 die, 73.4%
@@ -144,6 +157,7 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +72.9
      - 0
      - +8.2 (FF)
+     - 1,819
      - 0
      - 0
      - 5,475.0 die, 58.7%
@@ -154,8 +168,85 @@ Overflow is the count of crowded gcells at global route, and DRC the router's vi
      - +27.2
      - 0
      - +8.2 (FF)
+     - 6,443
      - 0
      - 0
      - 53,737 die, 73.4%
      - top_signoff.rst, top_route.rst, top_ir.rst
-
+   * - 039ce28
+     - lane
+     - GDS and views on the 68.256 x 115.02 outline
+     - +17.3
+     - 0
+     - +6.3 (FF)
+     - 1,176
+     - 0
+     - 0
+     - 7,850.8 die, 52.9% placed, 55.7% routed
+     - outline_reshape.rst
+   * - 039ce28
+     - distributor
+     - GDS and views on the 20.52 um strip
+     - +37.4
+     - 0
+     - +6.0 (FF)
+     - 1,620
+     - 0
+     - 0
+     - 5,700.0 die, 49.7% placed, 55.8% routed
+     - outline_reshape.rst
+   * - trial before 039ce28
+     - top
+     - GDS, setup repair at global route
+     - +25.6
+     - 0
+     - +3.3 (FF)
+     - 3,573
+     - 0
+     - 0
+     - 54,877 die
+     - hold_repair.rst
+   * - trial before 039ce28
+     - top
+     - GDS, no timing repair at global route
+     - +11.6
+     - 0
+     - +3.2 (FF)
+     - 2,726
+     - 0
+     - 0
+     - 54,877 die
+     - hold_repair.rst
+   * - 039ce28 with the FFT input change
+     - top
+     - GDS
+     - +35.0
+     - 0
+     - -4.3 (FF)
+     - 2,107
+     - 0
+     - 0
+     - 54,877 die
+     - hold_repair.rst
+   * - 039ce28
+     - top
+     - GDS; sign-off timing alone: setup +45.5, hold +0.9 (FF)
+     - +35.0
+     - 0
+     - +3.3 (FF)
+     - 2,675
+     - 0
+     - 0
+     - 54,877 die, 72.5% routed
+     - hold_repair.rst, outline_reshape.rst
+   * - ae47cb9
+     - top B0
+     - GDS by the ECO on A0 of 039ce28
+     - +35.1
+     - 0
+     - +3.0 (FF)
+     - 2,757
+     - 0
+     - 0
+     - 49,385.8 die, 80.6% routed
+     - b0_eco.rst
