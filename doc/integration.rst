@@ -88,12 +88,12 @@ The partitions keep their places, and every north, south and west pin keeps its 
      - rebuilt for the moved control logic
    * - pin table
      - ``handoff/trb_top_A0_pins.csv``
-     - ``handoff/trb_top_B0_pins.csv``, written once B0 is routed
+     - ``handoff/trb_top_B0_pins.csv``
 
 B0 has the same top logic as A0, which the shrink's equivalence proof checks, and its ports keep A0's budgets.
-Its own figures (clock insertion, drop, scan chain lengths) are to be taken from the release run.
-The M9 straps east of x = 313.74 go with the strip, and the VSS bump column at x = 329.0 lies outside B0's die.
-B0's supply straps and feed points are to be taken from the release run.
+Its chains have A0's lengths, and its clock insertion and drop are given below beside A0's.
+The M9 straps east of x = 313.74 go with the strip, so B0 has 29 straps of each supply, the last VDD strap at x = 310.6 and the last VSS strap at x = 307.4.
+The VSS bump column at x = 329.0 lies outside B0's die, so B0 has 32 VDD and 28 VSS feed points.
 You can confirm that no kept pin moved by comparing the two pin tables.
 
 Clocks
@@ -107,25 +107,27 @@ Clocks
      - Functional mode
      - Scan shift
      - Uncertainty
-     - Insertion delay at SS, TT, FF
+     - Insertion delay at SS, TT, FF (A0)
+     - Insertion delay at SS, TT, FF (B0)
    * - ``clk``
      - south
      - 1.125 GHz (888.8 ps)
      - 100 MHz
      - 27 ps setup, 8 ps hold
-     - 388, 295, 242 ps
+     - 313, 233, 187 ps
+     - 311, 231, 186 ps
    * - ``pclk``
      - east
      - 100 MHz
      - 100 MHz
      - 300 ps
-     - 103, 75, 60 ps
+     - 98, 72, 58 ps
+     - 101, 74, 59 ps
 
 ``clk`` and ``pclk`` are asynchronous, and the block crosses between them itself, so you need no timing relation between them.
 The insertion delay is the mean clock arrival at the top's own registers, measured from the pin.
-The figures come from the sign-off run on the routed top of commit 9b8e6bd, which had the previous A0 outline (333.936 by 160.92 um).
-They must be refreshed from the release run of each revision.
-In that run the registers at the ports lay within 38 ps of the mean on ``clk`` and within 2 ps on ``pclk``, at every corner.
+The figures come from the sign-off runs of release 1.0 (the README names the commit).
+In those runs the registers at the ports lay within 18 ps (A0) and 20 ps (B0) of the mean clock arrival, at every corner.
 The timing models give each clock pin its shortest and longest path into the block at each corner, so your clock tree can be balanced against them.
 
 Neighbouring blocks
@@ -233,7 +235,8 @@ The chip feeds the block through bumps on these straps, 32 feed points for each 
 The static drop is held to 3% on each rail, with each block buffer macro taken as 2 mW.
 The top takes 2.0% of it, from the bumps to the partitions' supply pins and the rails of its own cells, and each partition takes 1.0% inside.
 The drop counts from ideal supplies at the bumps, so the drop in your bumps and package comes on top of it.
-The drop of A0 on its present outline is to be taken from the release run.
+The project's own drop check reads 1.31% on VDD and 1.61% on VSS at the top in both revisions, with each partition's current spread over its supply pins, and each partition's own drop is under 0.2%.
+Sign-off's drop check reads 5.75% at the top, because it puts each partition's whole power on one node at the partition's centre, and that item stays open (the README gives the details).
 
 Routing and keep-outs
 ---------------------
@@ -254,7 +257,7 @@ In functional mode ``test_mode`` and ``scan_en`` must be low, since the block is
 The block has 21 chains at its east-edge ports, 20 on ``clk`` and bit 20 on ``pclk``, assigned to levels as the interface document's chain table gives.
 Each stage of a chain inverts the data, because the kit's scan flop has only an inverted output.
 The shift budgets of 3.0 ns assume a tester that drives the scan inputs 2.5 ns after the clock edge and strobes the outputs 2.5 ns before the next one, each with 0.5 ns of skew.
-The length of each chain is to be taken from the release run.
+Each lane's four chains hold 769 flops, each of the distributor's two chains 809, the top's two ``clk`` chains 1,162 and 1,163, and its ``pclk`` chain 73, in both revisions.
 
 Hand-off views
 --------------

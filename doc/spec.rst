@@ -663,6 +663,7 @@ Revision B0
 In revision B0 the east boundary moves to x = 313.74, 0.9 of the width on the site grid, and the height stays.
 The partitions, the loop filter and staging strips and every north, south and west pin stay where they are.
 The control logic moves into the east end of the loop filter and staging strips and the 7.88 um margin east of lane 3, and the east pins move with the boundary in the same order, on the same layer and at the same heights.
+The grid is built again on the new outline, so B0 has 29 M9 straps of each supply, and it keeps the bumps west of its edge: 32 feed points for VDD and 28 for VSS, since the VSS column at x = 329.0 falls outside.
 
 Port budgets
 ------------
