@@ -250,3 +250,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die, 80.6% routed
      - b0_eco.rst
+   * - 1411195
+     - lane
+     - clean make signoff, SIGNOFF PASS
+     - +22.0
+     - 0
+     - +6.2 (FF)
+     - 1,176
+     - 0
+     - 0
+     - 7,850.8 die, 52.9% placed, 55.7% routed
+     - release.rst
+   * - 1411195
+     - distributor
+     - clean make signoff, SIGNOFF PASS
+     - +92.6
+     - 0
+     - +6.0 (FF)
+     - 1,620
+     - 0
+     - 0
+     - 5,700.0 die, 49.7% placed, 55.8% routed
+     - release.rst
+   * - 1411195
+     - top
+     - clean make signoff, SIGNOFF OPEN (drop check only)
+     - +45.5
+     - 0
+     - +0.9 (FF)
+     - 2,675
+     - 0
+     - 0
+     - 54,876.9 die, 72.5% routed
+     - release.rst
+   * - 1411195
+     - top B0
+     - clean make signoff, SIGNOFF OPEN (drop check only)
+     - +45.6
+     - 0
+     - +0.3 (FF)
+     - 2,757
+     - 0
+     - 0
+     - 49,385.8 die, 80.6% routed
+     - release.rst, b0_eco.rst

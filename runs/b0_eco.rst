@@ -21,7 +21,7 @@ The detailed router keeps the wires that are there, so only the changed nets and
 Results
 -------
 
-The run below is B0 on A0 of commit 039ce28 (348.624 x 157.41 um), with ``make b0 b0_check b0_equivalence`` at 6 threads.
+The run below is B0 on A0 of commit 039ce28 (348.624 x 157.41 um), with ``make b0 b0_check b0_equivalence``. The clean sign-off run of release 1.0 (runs/release.rst) built B0 again at the top's pinned thread count and gave the same figures.
 The outline stage took 2 s, the route stage 11 s and the GDS 15 s, 42 s in all.
 
 .. code-block:: text
@@ -88,8 +88,8 @@ The worst hold end at FF in B0 is a scan path between two APB read data register
 The drop is the same in both revisions because its worst points lie on rails under the top's cells far from the east edge (x = 157.5 um on VDD, 0.5 um on VSS), and B0 keeps every bump west of its edge.
 
 The netlist proof holds B0's final netlist equal to A0's, register by register, with the scan enable and test mode free, so the chains are compared too (12,047 compare points, 5 partitions compared at their pins).
-``make b0_check`` finds the outline at 313.740 x 157.410 um, 1,291 pins kept, 124 east pins moved by -34.884 um in their order, all 1,645 control cells in the room, and 9.75 um as the widest plain area (a channel between lanes) against the 12 um limit.
-It fails, as seen, on a DEF with one FFT pin moved by a site and one register file cell placed at x = 100, and on A0's own DEF in place of B0's.
+``make b0_check`` (then a script of its own, now the floorplan check's B0 mode) found the outline at 313.740 x 157.410 um, 1,291 pins kept, 124 east pins moved by -34.884 um in their order, all 1,645 control cells in the room, and 9.75 um as the widest plain area (a channel between lanes) against the 12 um limit.
+It failed, as seen, on a DEF with one FFT pin moved by a site and one register file cell placed at x = 100, and on A0's own DEF in place of B0's.
 The scan shift simulation of all 21 chains of B0's netlist (``checks/scan_shift.py`` with A0's stitching record) and the four-state reset simulation of the routed netlists (``checks/reset_xcheck.py --gates``) both pass, the latter with 16,080 samples of 42 controls and none unknown.
 
 Sign-off
@@ -125,8 +125,10 @@ The drop check puts each partition's power on one node at its centre, as it does
 The levels check follows the partitions' own runs, which had not passed on the current outline when B0 was judged.
 The record check needs a row for ``top_b0`` in ``runs/signoff.csv``, which a run with ``--record`` writes.
 
-What is unchecked
------------------
+Later runs
+----------
 
-Flat timing of B0 across the three levels was not run.
+The recorded run that followed, with the partitions' own runs passing, gave SIGNOFF OPEN with the drop check alone open, under the 'tool:' row ``top_b0:ir``, and the clean run of release 1.0 repeated it (runs/release.rst).
+Flat timing of B0 across the three levels now runs among B0's own checks: +17.3 ps of setup at SS and +2.0 ps of hold at FF.
+
 The development runs on the first A0 outline (333.936 x 160.92 um, B0 300.510 x 160.92 um) used the same scripts unchanged and gave +27.3 ps of setup and +3.6 ps of hold at sign-off, no DRC error and 1.94% and 1.79% of drop.

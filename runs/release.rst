@@ -1,0 +1,86 @@
+Release 1.0 sign-off run
+========================
+
+``make signoff SIGNOFF_ARGS="-j 6"`` ran in a fresh clone of commit 1411195 with an empty build folder.
+It built the lane and the distributor side by side, then the top, revision B0 from the top's routed database, B0's equivalence proof and the hand-off views of both revisions, ran the sign-off command on the four configurations, and ran the project's own checks on both revisions.
+Building took about 6 minutes and the four sign-off runs about 75.
+The target ended ``signoff: FAIL (signoff:top signoff:top_b0)``, because the top of either revision gives SIGNOFF OPEN and only SIGNOFF PASS is signed off.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold (ps)
+     - Open or failed
+   * - lane
+     - SIGNOFF PASS, 29 checks passed
+     - +22.0, +6.2
+     - none
+   * - distributor
+     - SIGNOFF PASS, 28 checks passed
+     - +92.6, +6.0
+     - none
+   * - top (A0)
+     - SIGNOFF OPEN, 29 checks passed
+     - +45.5, +0.9
+     - ir: 5.75% on VDD, 4.81% on VSS, under the 'tool:' row top:ir
+   * - top_b0 (B0)
+     - SIGNOFF OPEN, 30 checks passed
+     - +45.6, +0.3
+     - ir: 5.75% on VDD, 4.82% on VSS, under the 'tool:' row top_b0:ir
+
+B0's frozen check passed with the 124 east pins as the only pin changes, and its goals (die area at most 0.9 of A0's, A0's height) passed.
+The record check passed on every configuration against runs/signoff.csv, which the recorded runs before this one wrote, so the layout repeated exactly at the pinned thread counts.
+
+The drop check of the top places each partition's whole power on one M1 node at the partition's centre (``u_lane1,VDD,M1,115.6440,92.3400`` and ``u_distributor,VDD,M1,146.6640,13.5480`` in its voltage file), although the partitions' abstracts offer their supplies only on their M5 and M6 straps.
+The worst nodes are those points, so the figure judges the check's model, not the grid.
+The project's own drop check spreads each partition's current over its supply pins and reads 1.313% on VDD and 1.609% on VSS in both revisions, against the top's 2.0%.
+
+Own checks
+----------
+
+Both ``own checks a0: PASS`` and ``own checks b0: PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A0
+     - B0
+   * - scan shift, every chain
+     - 21 top chains and the partitions' chains, 0 wrong bits
+     - 21 top chains, 0 wrong bits
+   * - four-state reset, 16,080 samples of 42 controls
+     - 0 unknown on the RTL and on the routed netlists
+     - 0 unknown on the routed netlists
+   * - flat timing, setup at SS and hold at FF
+     - +17.3 ps, +0.2 ps
+     - +17.3 ps, +2.0 ps
+   * - drop at the top, VDD and VSS
+     - 1.313%, 1.609%
+     - 1.313%, 1.609%
+   * - SLVT share
+     - lane 18.3%, distributor 3.9%, top 11.1%
+     - top 11.1%
+   * - skew between levels on clk, slow and fast (bound 262 ps)
+     - 40.9 ps, 25.1 ps
+     - 40.9 ps, 25.1 ps
+   * - floorplan, largest plain square
+     - pass, 11.25 um
+     - pass, 9.75 um
+
+B0's netlist was proven equal to A0's (``eqcheck: equivalent``, register by register, with the five partitions compared at their pins), and both hand-off runs wrote every view.
+
+Release runs
+------------
+
+``signoff run --release -j 4`` ran on each configuration of the same build.
+The lane and the distributor gave SIGNOFF PASS.
+RELEASE_TOP
+
+Excerpts of each configuration's run, with the worst setup and hold paths of each mode, are in runs/signoff/.
+Flat hold at A0 (+0.2 ps) and sign-off hold at B0 (+0.3 ps) are met with little to spare.

@@ -16,7 +16,7 @@ The integration notes (`doc/integration.rst`) cover both revisions.
 
 ## Status
 
-The figures below come from one `make signoff` run from a clean checkout and an empty build folder at commit RELEASE_COMMIT (runs/release.rst).
+The figures below come from one `make signoff` run from a clean checkout and an empty build folder at commit 1411195 (runs/release.rst).
 
 The lane and the distributor are **signed off**: each gives SIGNOFF PASS.
 The top is **not signed off** in either revision: A0 and B0 each give SIGNOFF OPEN, with every check passed but the static drop check.
