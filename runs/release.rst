@@ -73,7 +73,7 @@ Both ``own checks a0: PASS`` and ``own checks b0: PASS``.
      - pass, 11.25 um
      - pass, 9.75 um
 
-B0's netlist was proven equal to A0's (``eqcheck: equivalent``, register by register, with the five partitions compared at their pins), and both hand-off runs wrote every view.
+B0's netlist was proven equal to A0's, register by register, with the five partitions compared at their pins (the proof's log is kept with the tools, in tools/logs/b0_equivalence.txt), and both hand-off runs wrote every view.
 
 Release runs
 ------------
