@@ -80,7 +80,8 @@ Release runs
 
 ``signoff run --release -j 4`` ran on each configuration of the same build.
 The lane and the distributor gave SIGNOFF PASS.
-RELEASE_TOP
+The top gave ``SIGNOFF FAIL top (not signed off): 29 passed; failed: ir`` and B0 ``SIGNOFF FAIL top_b0 (not signed off): 30 passed; failed: ir``, because a release admits no open row, and the drop check's 'tool:' rows are the only items that stop them.
+At a release the extra bench with the clock gate checks does not count: the lane's mutants then read 96.7% (control 85%) and the distributor's 96.7% (90%), both over their bars.
 
 Excerpts of each configuration's run, with the worst setup and hold paths of each mode, are in runs/signoff/.
 Flat hold at A0 (+0.2 ps) and sign-off hold at B0 (+0.3 ps) are met with little to spare.

@@ -23,7 +23,7 @@ The top is **not signed off** in either revision: A0 and B0 each give SIGNOFF OP
 That check places each hardened partition's whole power on one M1 node at the partition's centre, although the partitions' abstracts offer their supplies only on their M5 and M6 straps, and reads 5.75% on VDD and 4.81% on VSS at those nodes against the top's 2.0%.
 The item stands in `signoff/pending` with a 'tool:' reason for each revision, and the project's own drop check (`checks/top_ir.py`), which spreads each partition's current over its supply pins, stands in: 1.31% on VDD and 1.61% on VSS in both revisions.
 Every project's own sign-off script passes on both revisions.
-`signoff run --release` passes RELEASE_PARTITIONS and stops at the open drop item for A0 and B0 (runs/release.rst).
+`signoff run --release` gives SIGNOFF PASS for the lane and the distributor, and SIGNOFF FAIL for the top of A0 and of B0 on the drop item alone, since a release admits no open row (runs/release.rst).
 The RTL is frozen at 533a585 (runs/rtl_freeze.rst).
 
 | Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | A0 | B0 |
