@@ -35,6 +35,7 @@ parser.add_argument("name", help="the configuration's name, as in runs/signoff/N
 parser.add_argument("run", help="the run's folder (--out)")
 parser.add_argument("log", help="the run's console output")
 parser.add_argument("--commit", required=True)
+parser.add_argument("--release-log", help="console output of a --release run of the same build")
 args = parser.parse_args()
 
 run = Path(args.run)
@@ -49,6 +50,14 @@ if not modes:
 for mode in modes:
     out += ["", f"worst setup path, {mode}, SS"] + worst_path(run / "timing" / mode / "SS" / "setup.rpt")
     out += ["", f"worst hold path, {mode}, FF"] + worst_path(run / "timing" / mode / "FF" / "hold.rpt")
+if args.release_log:
+    release = Path(args.release_log)
+    if not release.is_file():
+        sys.exit(f"excerpts: missing log {release}")
+    verdicts = [line for line in release.read_text().splitlines() if line.startswith("SIGNOFF ")]
+    if not verdicts:
+        sys.exit(f"excerpts: {release} has no verdict")
+    out += ["", "release run (signoff run --release) of the same build", "  " + verdicts[-1]]
 target = Path(__file__).resolve().parent / "signoff" / f"{args.name}.txt"
 target.write_text("\n".join(out) + "\n")
 print(f"excerpts: wrote {target}")
