@@ -22,7 +22,8 @@ The lane and the distributor are **signed off**: each gives SIGNOFF PASS.
 The top is **not signed off** in either revision: A0 and B0 each give SIGNOFF OPEN, with every check passed but the static drop check.
 That check places each hardened partition's whole power on one M1 node at the partition's centre, although the partitions' abstracts offer their supplies only on their M5 and M6 straps, and reads 5.75% on VDD and 4.81% on VSS at those nodes against the top's 2.0%.
 The item stands in `signoff/pending` with a 'tool:' reason for each revision, and the project's own drop check (`checks/top_ir.py`), which spreads each partition's current over its supply pins, stands in: 1.31% on VDD and 1.61% on VSS in both revisions.
-Every project's own sign-off script passes on both revisions.
+Every one of the project's own sign-off scripts passes on both revisions.
+`make signoff` therefore ends with `signoff: FAIL (signoff:top signoff:top_b0)`, the only misses being these two open items.
 `signoff run --release` gives SIGNOFF PASS for the lane and the distributor, and SIGNOFF FAIL for the top of A0 and of B0 on the drop item alone, since a release admits no open row (runs/release.rst).
 The RTL is frozen at 533a585 (runs/rtl_freeze.rst).
 
