@@ -58,6 +58,12 @@ top_supply_layer = "M9"
 [limits]
 ir_drop_pct = 2.0
 
+# Each lane draws its logic power in its own run (35.73 - 3 x 8.2 = 11.1 mW)
+# and 2 mW for each of its three buffer macros, as the drop requirement takes
+# them, with about 8% on the logic
+[power]
+macro_mw.trb_lane = 18.0
+
 # Throughput and the timing loop, from the workload run of the testbench
 [[goal]]
 figure = "bench_bins_per_cycle"
