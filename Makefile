@@ -135,7 +135,7 @@ echo "$$digest" > $$stamp
 echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-COMMON = $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/report.tcl \
+COMMON = $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/landings.tcl \
 	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE) $(PARTITION_VIEW_FILES) $(LAYOUT_HOOKS)
 LEVEL_FILE = $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1).*)
 
@@ -404,6 +404,8 @@ signoff:
 	  "$${@:2}" || failed="$$failed $$1"
 	}
 
+	# A fresh checkout has no build folder yet
+	mkdir -p build
 	# partitions side by side, then the top and B0
 	$(MAKE) --no-print-directory LEVEL=lane gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS)) > build/lane.make.log 2>&1 &
 	lane=$$!

@@ -5,6 +5,7 @@ set build $::env(BUILD_DIR)
 set reports $::env(REPORT_DIR)
 set flow $::env(FLOW_DIR)
 source $flow/common/kit.tcl
+source $flow/common/landings.tcl
 source $flow/$level/settings.tcl
 source $flow/common/report.tcl
 

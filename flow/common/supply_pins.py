@@ -19,24 +19,34 @@ def trim_pin(body):
     if not groups:
         sys.exit("supply pins: a supply pin has no shapes")
     top = max(layer_number(layer) for _, layer in groups)
-    kept = "".join(text for text, layer in groups if layer_number(layer) == top)
+    # The writer gives each shape a port of its own and may list a shape
+    # twice. All are kept once, in one port.
+    rects = []
+    for text, layer in groups:
+        if layer_number(layer) == top:
+            for rect in re.findall(r"        RECT [^\n]*\n", text):
+                if rect not in rects:
+                    rects.append(rect)
+    kept = f"      LAYER M{top} ;\n" + "".join(rects)
     dropped = sorted({layer for _, layer in groups if layer_number(layer) != top})
-    port = re.search(r"(    PORT\n)(.*?)(    END\n)", body, re.S)
-    if port is None:
+    ports = list(re.finditer(r"    PORT\n.*?    END\n", body, re.S))
+    if not ports:
         sys.exit("supply pins: a supply pin has no port")
-    return body[:port.start(2)] + kept + body[port.end(2):], f"M{top}", dropped
+    port = "    PORT\n" + kept + "    END\n"
+    return body[:ports[0].start()] + port + body[ports[-1].end():], f"M{top}", dropped, len(rects)
 
 
-# The abstract writer lists the rails of the lower layers as supply pins
-# too. The level above must join only the straps of the top layer, because
-# the drop check takes the pins as the level's feed points.
+# The abstract writer may list the rails of the lower layers as supply pins
+# too. The level above must join only the pins of the top layer, the pieces
+# of the straps where it lands, because the drop check takes the pins as the
+# level's feed points.
 lef = Path(sys.argv[1])
 text = lef.read_text()
 for name in SUPPLIES:
     match = re.search(rf"(  PIN {name}\n)(.*?)(  END {name}\n)", text, re.S)
     if match is None:
         sys.exit(f"supply pins: {lef} has no pin {name}")
-    body, layer, dropped = trim_pin(match.group(2))
+    body, layer, dropped, shapes = trim_pin(match.group(2))
     text = text[:match.start(2)] + body + text[match.end(2):]
-    print(f"supply pins: {name} kept on {layer}, left out {', '.join(dropped) or 'nothing'}")
+    print(f"supply pins: {name} kept {shapes} shapes on {layer}, left out {', '.join(dropped) or 'no layer'}")
 lef.write_text(text)

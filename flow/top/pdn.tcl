@@ -13,7 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails in the top's strips, joined to M7 straps over the whole die, and an
 # M8 and M9 mesh above them whose M9 straps are the supply pins
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Pairs start with the ground strap, as the partitions' landing pins assume
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
@@ -32,14 +33,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # M6 straps across each lane join its M5 supply pins to the M7 straps. The
 # default vias between M6 and M7 stand closer than the kit's via spacing.
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells trb_lane \
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells trb_lane -starts_with GROUND \
   -halo {0 0 0 0}
-add_pdn_stripe -grid lanes -layer M6 -width $lane_strap_width -spacing $lane_strap_spacing \
-  -pitch $lane_strap_pitch -offset $lane_strap_offset
-add_pdn_connect -grid lanes -layers {M5 M6}
-add_pdn_connect -grid lanes -layers [list M6 $strap_layer] -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid lanes -layer $lane_landing_layer -width $lane_landing_width \
+  -spacing $lane_landing_spacing -pitch $lane_landing_pitch -offset $lane_landing_offset
+add_pdn_connect -grid lanes -layers [list M5 $lane_landing_layer]
+add_pdn_connect -grid lanes -layers [list $lane_landing_layer $strap_layer] -cut_pitch {0.34 0.08}
 
 # The M7 straps cross the distributor's M6 supply pins
 define_pdn_grid -name distributor -voltage_domains CORE -macro -cells trb_distributor \
   -halo {0 0 0 0}
 add_pdn_connect -grid distributor -layers [list M6 $strap_layer] -cut_pitch {0.34 0.08}
+
+# partitions whose supply pins the top's straps must cover
+set landing_masters {trb_lane trb_distributor}

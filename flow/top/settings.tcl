@@ -21,7 +21,8 @@ set clock_layers M2-M7
 # last FFT pin (x = 270).
 set lane_origin {3.024 34.83}
 set lane_channel 10.0
-set distributor_origin {7.776 2.97}
+# The distributor's origin stands with the landing settings, since its
+# supply pins follow from it
 set macro_halo {1.08 0.54}
 # views of the partitions that the top reads: views_placed from the placed
 # partitions, views once they are routed
@@ -34,18 +35,14 @@ set shrink_margin 7.6
 
 # power grid
 # M7 straps over the whole die join the rails of the top's strips and the
-# distributor's M6 pins. Their pitch and offset put a pair in the west margin
-# and in every channel. M6 straps over each lane join its M5 pins, and an M8
-# and M9 mesh feeds them all.
-set strap_layer M7
-set strap_width 0.544
-set strap_spacing 0.544
-set strap_pitch 10.688
-set strap_offset 0.2
-set lane_strap_width 0.288
-set lane_strap_spacing 0.096
-set lane_strap_pitch 10.8
-set lane_strap_offset 4.0
+# distributor's M6 pins. M6 straps over each lane join its M5 pins, and an M8
+# and M9 mesh feeds them all. The M7 and M6 straps are the landings that the
+# partitions' supply pins lie under, set once for both levels.
+set strap_layer $die_strap_layer
+set strap_width $die_strap_width
+set strap_spacing $die_strap_spacing
+set strap_pitch $die_strap_pitch
+set strap_offset $die_strap_offset
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 10.8
