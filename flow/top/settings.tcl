@@ -121,6 +121,10 @@ set hold_margin 8
 # routing allows for the same step.
 set route_repair_setup 0
 set route_setup_floor -45
-# Routed hold is repaired where it falls below this floor (ps), a few ps for
-# the step to sign-off's extraction
-set hold_floor 3
+# Routed hold is repaired where it falls below this floor (ps), for the step
+# to sign-off's extraction. On the landing pins' build the step was 3.3 ps
+# at the worst FFT input (fft_data[491] into the distributor: sign-off's
+# clock reached the distributor 2.5 ps later and the launching register
+# 0.8 ps earlier), so the flow's +3.2 ps read -0.08 ps at sign-off. The floor
+# of 3 ps that had served is raised to cover it.
+set hold_floor 5
