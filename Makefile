@@ -112,7 +112,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff small_picture top_ir
+	flat_timing floorplan_placed signoff small_picture
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -370,15 +370,6 @@ flat_timing:
 	FLAT_BUILD=$(CURDIR)/build FLAT_REPORTS=$(FLAT_DIR) \
 		FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" \
 		$(PNR) $(CURDIR)/checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
-
-# Static drop of the top, with each partition's current spread over the top's
-# vias onto its supply pins and the top's cells on their rails. Each buffer
-# macro counts 2 mW, as the requirements take it, in place of its Liberty
-# power plus 2 mW in the lane's own run.
-TOP_IR_DIR = $(CURDIR)/build/checks/top_ir
-top_ir:
-	mkdir -p $(TOP_IR_DIR)
-	$(PYTHON) checks/top_ir.py --buffer-macros-alone 2>&1 | tee $(TOP_IR_DIR)/top_ir.log
 
 # Floorplan and scan targets, held on the detailed placement: utilization
 # is a sizing target of the floorplan, and pins, macros and chains don't

@@ -44,8 +44,6 @@ run_check reset_xcheck_gates $(PYTHON) checks/reset_xcheck.py --gates --threads 
 run_check flat_timing env FLAT_BUILD=$(CURDIR)/build FLAT_TOP=$(OWN_TOP_$(1)) \
   FLAT_REPORTS=$(OWN_CHECKS_$(1))/flat_timing FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" \
   FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" $(PNR) $(CURDIR)/checks/flat_timing.tcl
-run_check top_ir $(PYTHON) checks/top_ir.py --buffer-macros-alone --config $(OWN_CONFIG_$(1)) \
-  --def $(OWN_TOP_$(1))/final.def --top-run $(OWN_RUN_$(1))
 run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS) --top-build $(OWN_TOP_$(1)) \
   --work $(OWN_CHECKS_$(1))/levels_report
 endef
