@@ -235,8 +235,48 @@ The chip feeds the block through bumps on these straps, 32 feed points for each 
 The static drop is held to 3% on each rail, with each block buffer macro taken as 2 mW.
 The top takes 2.0% of it, from the bumps to the partitions' supply pins and the rails of its own cells, and each partition takes 1.0% inside.
 The drop counts from ideal supplies at the bumps, so the drop in your bumps and package comes on top of it.
-The project's own drop check reads 1.31% on VDD and 1.61% on VSS at the top in both revisions, with each partition's current spread over its supply pins, and each partition's own drop is under 0.2%.
-Sign-off's drop check reads 5.75% at the top, because it puts each partition's whole power on one node at the partition's centre, and that item stays open (the README gives the details).
+Inside the block each partition's supply pins are the pieces of its own top straps where the top's straps land on it, set once for both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Supply pins of each net
+     - Top straps that land on them
+   * - lane
+     - 495 M5 pieces, 0.12 x 0.288 um
+     - M6, 0.288 um, VSS centres 4.0 + 10.8k um and VDD 4.384 + 10.8k um from the lane's south edge
+   * - distributor
+     - 104 M6 pieces, 0.544 x 0.288 um
+     - M7, 0.544 um, VSS centres 0.2 + 10.688k um and VDD 1.288 + 10.688k um from the die's west edge
+
+Sign-off's drop check, with each lane at 18.0 mW and the distributor at its own run's 8.47 mW, measured these shares (sign-off runs of the commits named in runs/landings.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+   * - top A0, bumps to the partitions' pins and the top's rails
+     - 1.72%
+     - 1.53%
+     - 2.0%
+   * - top B0
+     - 1.76%
+     - 1.54%
+     - 2.0%
+   * - lane, inside (35.77 mW, its macros at their Liberty power plus 2 mW)
+     - 0.42%
+     - 0.42%
+     - 1.0%
+   * - distributor, inside
+     - 0.19%
+     - 0.19%
+     - 1.0%
+
+The lane's and the distributor's figures are the worse rail of each (sign-off gives one figure a level).
 
 Routing and keep-outs
 ---------------------

@@ -294,3 +294,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die, 80.6% routed
      - release.rst, b0_eco.rst
+   * - 1d36d8f
+     - lane
+     - sign-off run, landing pins, SIGNOFF PASS
+     - +30.3
+     - 0
+     - +5.7 (FF)
+     - 1,153
+     - 0
+     - 0
+     - 7,850.8 die
+     - landings.rst
+   * - 1d36d8f
+     - distributor
+     - sign-off run, landing pins, SIGNOFF PASS
+     - +78.3
+     - 0
+     - +4.2 (FF)
+     - 1,620
+     - 0
+     - 0
+     - 5,700.0 die
+     - landings.rst
+   * - b5625c4
+     - top A0
+     - sign-off run, landing pins and 5 ps hold floor, SIGNOFF PASS
+     - +20.3
+     - 0
+     - +1.8 (FF)
+     - 2,701
+     - 0
+     - 0
+     - 54,876.9 die
+     - landings.rst
+   * - b5625c4
+     - top B0
+     - sign-off run, SIGNOFF PASS
+     - +22.5
+     - 0
+     - +1.1 (FF)
+     - 2,929
+     - 0
+     - 0
+     - 49,385.8 die
+     - landings.rst

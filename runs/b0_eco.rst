@@ -121,7 +121,7 @@ Run again with ``--only power,ir,levels`` once it was there, power passed (156.9
            fail trb_lane: build/signoff/lane/report.json says FAIL
            fail trb_distributor: build/signoff/distributor/report.json says FAIL
 
-The drop check puts each partition's power on one node at its centre, as it does for A0, and the project's own check stands in for it.
+The drop check then read the partitions' current at their pin shapes' centres, which the whole straps put at the partitions' mid-height, as for A0 (this record first said, wrongly, that it put each partition's power on one node at its centre); with the supply pins at the top's landings B0 reads 1.76% on VDD and 1.54% on VSS and passes (landings.rst).
 The levels check follows the partitions' own runs, which had not passed on the current outline when B0 was judged.
 The record check needs a row for ``top_b0`` in ``runs/signoff.csv``, which a run with ``--record`` writes.
 

@@ -36,8 +36,9 @@ Verdicts
 B0's frozen check passed with the 124 east pins as the only pin changes, and its goals (die area at most 0.9 of A0's, A0's height) passed.
 The record check passed on every configuration against runs/signoff.csv, which the recorded runs before this one wrote, so the layout repeated exactly at the pinned thread counts.
 
-The drop check of the top places each partition's whole power on one M1 node at the partition's centre (``u_lane1,VDD,M1,115.6440,92.3400`` and ``u_distributor,VDD,M1,146.6640,13.5480`` in its voltage file), although the partitions' abstracts offer their supplies only on their M5 and M6 straps.
-The worst nodes are those points, so the figure judges the check's model, not the grid.
+This record first said that the drop check places each partition's whole power on one M1 node at the partition's centre (``u_lane1,VDD,M1,115.6440,92.3400`` in its voltage file), and that the figure judged the check's model, not the grid.
+That was wrong: the node is joined to the centre of every shape of the partition's supply pin, and the pins were whole M5 and M6 straps, so each strap's current entered at its mid-height and crowded the top's landings there (23.4 of u_lane1's 51 mA crossed the one M6 row at y = 93.21 um).
+The figure judged the grid as the abstracts offered it; with the supply pins at the top's landings the check passes (landings.rst).
 The project's own drop check spreads each partition's current over its supply pins and reads 1.313% on VDD and 1.609% on VSS in both revisions, against the top's 2.0%.
 
 Own checks

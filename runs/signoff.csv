@@ -29,31 +29,31 @@ lane,timed_endpoints,13176
 lane,wire_length_um,113004
 top,bench_bins_per_cycle,32
 top,bench_loop_latency_cycles,12
-top,cell_area_um2,2406.47
+top,cell_area_um2,2393.16
 top,core_area_um2,54688.6
 top,die_area_um2,54876.9
 top,excepted_endpoints,2552
 top,exceptions,16
-top,hold_slack_ns,0.000926
+top,hold_slack_ns,0.001813
 top,max_delays_ns,0.8888
 top,period_ns,0.8888
-top,power_mw,156.981
-top,setup_slack_ns,0.045546
-top,synth_cells,10748
+top,power_mw,85.892
+top,setup_slack_ns,0.02034
+top,synth_cells,10661
 top,timed_endpoints,14276
-top,wire_length_um,317539
+top,wire_length_um,315413
 top_b0,bench_bins_per_cycle,32
 top_b0,bench_loop_latency_cycles,12
-top_b0,cell_area_um2,2412.86
+top_b0,cell_area_um2,2410.16
 top_b0,core_area_um2,49216.4
 top_b0,die_area_um2,49385.8
 top_b0,excepted_endpoints,2552
 top_b0,exceptions,16
-top_b0,hold_slack_ns,0.000321
+top_b0,hold_slack_ns,0.001073
 top_b0,max_delays_ns,0.8888
 top_b0,period_ns,0.8888
-top_b0,power_mw,156.973
-top_b0,setup_slack_ns,0.045614
-top_b0,synth_cells,10748
+top_b0,power_mw,85.9227
+top_b0,setup_slack_ns,0.022507
+top_b0,synth_cells,10661
 top_b0,timed_endpoints,14276
-top_b0,wire_length_um,300124
+top_b0,wire_length_um,297806

@@ -15,11 +15,14 @@ With four rows of bumps and the lanes' own runs found (commit c45e506), it read 
          fail drop/VDD: 10.343 % (at most 2), 72.4 mV at u_lane2 (208.43, 93.69)
          fail drop/VSS: 9.7767 % (at most 2), 68.4 mV at u_lane0 (58.562, 93.69)
 
-Its voltage file shows why: each partition is one instance whose whole power sits on a single node of its abstract at the partition's centre (``u_distributor,VDD,M1,146.664,13.005``), so a lane's 35.7 mW enters the grid at one point.
-The real current enters over each partition's supply straps, so the check can't judge a top with hardened partitions, and the item stays open with a 'tool:' reason.
+The reading given here at the time was that each partition's whole power sat on a single node at its centre (``u_distributor,VDD,M1,146.664,13.005`` in the voltage file), and the item was kept open with a 'tool:' reason.
+That described the solver wrongly: the node is joined to the centre of every shape of the partition's supply pin, and the pins were whole straps, so each strap's current entered at its mid-height and crowded the top's landings nearest it.
+Once the partitions' supply pins became the pieces under the top's landing straps, sign-off's check passed, and the 'tool:' rows and the project's own check below were removed (landings.rst).
 
-The project's own check
------------------------
+The project's own check (removed)
+---------------------------------
+
+This check stood in while sign-off's item was open, and was removed once that item passed.
 
 ``checks/top_ir.py`` builds the top's supply network from its DEF, spreads each partition's current evenly over the top's vias onto its supply pins, puts the top's own cells' power on their rails, and feeds each net at its bumps.
 With the partitions at zero power it agrees with the sign-off command on the worst cell rail (1.46% against 1.25% on VDD, the same cell), and it fails on a cut via array, a removed bump and a truncated DEF.
@@ -54,4 +57,4 @@ Halving the pitch of the M7 straps as well left the top at -26.5 ps of setup at 
 
 What the check leaves out: the partitions' own grids, which their own 1.0% covers (lane 0.15%, distributor 0.19% in their runs), the bumps' and package's resistance, and current crowding in vias.
 
-On the final mesh sign-off's point-load check reads 6.1% on VDD and 5.2% on VSS, still at the lanes' centres (top_signoff.rst).
+On the final mesh sign-off's check read 6.1% on VDD and 5.2% on VSS at the lanes' mid-height, where the whole straps put each lane's current (top_signoff.rst), and with the landing pins and the lanes at 18.0 mW it reads 1.72% and 1.53% (landings.rst).

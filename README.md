@@ -16,16 +16,29 @@ The integration notes (`doc/integration.rst`) cover both revisions.
 
 ## Status
 
-The figures below come from one `make signoff` run from a clean checkout and an empty build folder at commit 1411195 (runs/release.rst).
+Release 1.1 is not made yet: the one clean `make signoff` and the `--release` runs that it needs have not been run.
+What it will change from release 1.0 is in the work below; release 1.0's record stands as it was (runs/release.rst).
 
-The lane and the distributor are **signed off**: each gives SIGNOFF PASS.
-The top is **not signed off** in either revision: A0 and B0 each give SIGNOFF OPEN, with every check passed but the static drop check.
-That check places each hardened partition's whole power on one M1 node at the partition's centre, although the partitions' abstracts offer their supplies only on their M5 and M6 straps, and reads 5.75% on VDD and 4.81% on VSS at those nodes against the top's 2.0%.
-The item stands in `signoff/pending` with a 'tool:' reason for each revision, and the project's own drop check (`checks/top_ir.py`), which spreads each partition's current over its supply pins, stands in: 1.31% on VDD and 1.61% on VSS in both revisions.
-Every one of the project's own sign-off scripts passes on both revisions.
-`make signoff` therefore ends with `signoff: FAIL (signoff:top signoff:top_b0)`, the only misses being these two open items.
-`signoff run --release` gives SIGNOFF PASS for the lane and the distributor, and SIGNOFF FAIL for the top of A0 and of B0 on the drop item alone, since a release admits no open row (runs/release.rst).
-The RTL is frozen at 533a585 (runs/rtl_freeze.rst).
+- The partitions' supply pins are now the pieces of their straps where the top's straps land (runs/landings.rst).
+  Release 1.0's 'tool:' rows had described the drop check wrongly: it joins each partition's node to the centre of every pin shape, and the whole straps put each lane's current at its mid-height.
+  With the new pins sign-off's drop check passes at the top of both revisions, and the 'tool:' rows and the project's own drop check that stood in are gone.
+- The top's limits count each lane at 18.0 mW for the drop; the top's power is recorded at 85.89 mW.
+- The top's routed hold floor is 5 ps, for the step to sign-off measured on this build.
+- The excerpt writer takes the path of least slack and checks it against the run's figure.
+- `make signoff` creates the build folder in a fresh checkout.
+
+The development runs of this work, each a whole sign-off run of the named commit's layout in the working build folder, not a clean checkout:
+
+| Configuration | Layout of commit | Verdict | Setup, hold at sign-off | Drop (limit) |
+|---|---|---|---|---|
+| lane | 1d36d8f | SIGNOFF PASS | +30.3 ps, +5.7 ps | 0.42% (1.0%) |
+| distributor | 1d36d8f | SIGNOFF PASS | +78.3 ps, +4.2 ps | 0.19% (1.0%) |
+| top (A0) | b5625c4 | SIGNOFF PASS | +20.3 ps, +1.8 ps | 1.72% VDD, 1.53% VSS (2.0%) |
+| top_b0 (B0) | b5625c4 | SIGNOFF PASS | +22.5 ps, +1.1 ps | 1.76% VDD, 1.54% VSS (2.0%) |
+
+Flat timing of A0 across the three levels misses hold at FF by 3.4 ps on the FFT inputs into the distributor (setup +11.5 ps), and is a listed miss (runs/landings.rst).
+The project's other own checks were not run on this build.
+The table below is release 1.0's, from its clean run at commit 1411195; where the lines above differ, they are the newer figures.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | A0 | B0 |
 |---|---|---|
@@ -63,7 +76,7 @@ Timing and power through the SRAM macros rest on their typical-only model with a
 | `flow/` | the layout's Tcl stages and Python floorplan and pin scripts, by level, and the hand-off views |
 | `eco/` | revision B0, the outline-shrink ECO on A0's routed top |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing, SLVT and clocks, the top's drop |
+| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing, SLVT and clocks |
 | `signoff/` | the sign-off configurations of lane, distributor, top and top_b0, the specification's limits and the open items |
 | `handoff/` | the generated pin tables of both revisions |
 | `runs/` | the runs table, run records, report excerpts and layout pictures |
@@ -82,4 +95,5 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 | `make model` | the reference model's self-checks |
 
 A stage is redone when the content of its inputs changes.
-Builds go to `build/`.
+Builds go to `build/`, which `make signoff` creates when a fresh checkout has none.
+A whole `make signoff` wrote 14 GB there and ran for about 80 minutes in release 1.0's run (runs/release.rst), so before it, point `build/` at a disk with that room, for example `ln -s /path/on/a/large/disk build`, and keep the link out of the repository.
