@@ -116,9 +116,9 @@ Hold
 On the first top built on the new views the flow read +3.2 ps of hold at FF on ``fft_data[491]`` into the distributor and left it above its 3 ps floor; sign-off read -0.08 ps on three endpoints, because its clock reached the distributor 2.5 ps later and the launching register 0.8 ps earlier than the flow's.
 The top's routed hold floor was raised to 5 ps for that measured step (commit b5625c4), and sign-off then read +1.8 ps (A0) and +1.1 ps (B0), with 2,701 hold cells in A0 against 2,613.
 
-Flat timing across the three levels (``make LEVEL=top flat_timing`` on that build) misses hold at FF by 3.4 ps, on ``fft_data[254]`` into a distributor input register, and stands as a miss.
+Flat timing across the three levels misses hold at FF on that build, in A0 by 3.4 ps (total -554 ps), worst on ``fft_data[254]`` into a distributor input register, and in B0 by 2.7 ps (total -284 ps), and stands as a miss; so ``own checks a0`` and ``own checks b0`` both end FAIL (flat_timing), with every other own check passing (scan shift with 0 wrong bits, the four-state reset runs, the levels report, the floorplan checks).
 Its input delay counts from the clock pin nearest the mean arrival of every register of the flat design, partitions included, which arrives 8 ps earlier than the pin that the top's own run takes (177.9 against 185.9 ps); the rest is the step from the distributor's timing view to its flat netlist.
-Setup in the flat run met at SS, by +11.5 ps.
+Setup in the flat runs met at SS, by +11.5 ps (A0) and +13.9 ps (B0).
 Which reference the flat check should take, and a repair of these inputs if the miss stands, are not done in this record.
 
 No grid change at the top was needed, so the cuts of the landings and the width of the M6 straps over the lanes are as in release 1.0.

@@ -36,8 +36,8 @@ The development runs of this work, each a whole sign-off run of the named commit
 | top (A0) | b5625c4 | SIGNOFF PASS | +20.3 ps, +1.8 ps | 1.72% VDD, 1.53% VSS (2.0%) |
 | top_b0 (B0) | b5625c4 | SIGNOFF PASS | +22.5 ps, +1.1 ps | 1.76% VDD, 1.54% VSS (2.0%) |
 
-Flat timing of A0 across the three levels misses hold at FF by 3.4 ps on the FFT inputs into the distributor (setup +11.5 ps), and is a listed miss (runs/landings.rst).
-The project's other own checks were not run on this build.
+The project's own checks ran on this build (`make own_checks_a0` and `own_checks_b0`, not from a clean checkout): scan shift, the four-state reset runs, the levels report and the floorplan checks pass on both revisions, and flat timing fails on both.
+Flat timing misses hold at FF on the FFT inputs into the distributor, by 3.4 ps (total -554 ps) in A0 and 2.7 ps (total -284 ps) in B0, with setup met by +11.5 and +13.9 ps; it stands as a listed miss (runs/landings.rst).
 The table below is release 1.0's, from its clean run at commit 1411195; where the lines above differ, they are the newer figures.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | A0 | B0 |
