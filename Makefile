@@ -362,12 +362,17 @@ simulate:
 	$(SIM_RUN)
 
 # Flat timing of the routed hierarchy in func mode, setup at the slow corner
-# and hold at the fast one, from each level's netlist and parasitics
-FLAT_DIR = $(CURDIR)/build/checks/flat_timing
+# and hold at the fast one, from each level's netlist and parasitics as its
+# sign-off run exported them, so after the runs of lane, distributor and top
+FLAT_DIR ?= $(CURDIR)/build/checks/flat_timing
+FLAT_TOP_RUN ?= $(CURDIR)/build/signoff/top
+FLAT_HANDOFF_SDC ?= $(CURDIR)/build/handoff/A0/trb_top_func.sdc
 FLAT_MACRO_LIBS = $(foreach macro,$(MACROS_lane),$(LIB_DIR)/$(macro).lib)
 flat_timing:
 	mkdir -p $(FLAT_DIR)
-	FLAT_BUILD=$(CURDIR)/build FLAT_REPORTS=$(FLAT_DIR) \
+	FLAT_LANE_RUN=$(CURDIR)/build/signoff/lane FLAT_DISTRIBUTOR_RUN=$(CURDIR)/build/signoff/distributor \
+		FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_HANDOFF_SDC=$(FLAT_HANDOFF_SDC) \
+		FLAT_REPORTS=$(FLAT_DIR) \
 		FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" \
 		$(PNR) $(CURDIR)/checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
 

@@ -13,6 +13,9 @@ OWN_CHAINS_a0 ?= $(OWN_TOP_a0)/8_gplace.chains
 OWN_CHAINS_b0 ?= $(OWN_CHAINS_a0)
 OWN_CHECKS_a0 ?= $(CURDIR)/build/checks
 OWN_CHECKS_b0 ?= $(CURDIR)/build/checks_b0
+OWN_HANDOFF_SDC_a0 ?= $(CURDIR)/build/handoff/A0/trb_top_func.sdc
+OWN_HANDOFF_SDC_b0 ?= $(CURDIR)/build/handoff/B0/trb_top_func.sdc
+OWN_PARTITION_RUNS ?= $(CURDIR)/build/signoff
 
 .PHONY: own_checks_a0 own_checks_b0 own_floorplan_b0
 
@@ -41,8 +44,9 @@ run_check scan_shift $(PYTHON) checks/scan_shift.py $(if $(filter b0,$(1)),--lev
   --netlist top=$(OWN_TOP_$(1))/final.v --record top=$(OWN_CHAINS_$(1)) --work $(OWN_CHECKS_$(1))/scan_shift
 run_check reset_xcheck_gates $(PYTHON) checks/reset_xcheck.py --gates --threads $(THREADS) \
   --netlist top=$(OWN_TOP_$(1))/final.v --work $(OWN_CHECKS_$(1))/reset_xcheck_gates
-run_check flat_timing env FLAT_BUILD=$(CURDIR)/build FLAT_TOP=$(OWN_TOP_$(1)) \
-  FLAT_REPORTS=$(OWN_CHECKS_$(1))/flat_timing FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" \
+run_check flat_timing env FLAT_LANE_RUN=$(OWN_PARTITION_RUNS)/lane \
+  FLAT_DISTRIBUTOR_RUN=$(OWN_PARTITION_RUNS)/distributor FLAT_TOP_RUN=$(OWN_RUN_$(1)) \
+  FLAT_HANDOFF_SDC=$(OWN_HANDOFF_SDC_$(1)) FLAT_REPORTS=$(OWN_CHECKS_$(1))/flat_timing FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" \
   FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" $(PNR) $(CURDIR)/checks/flat_timing.tcl
 run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS) --top-build $(OWN_TOP_$(1)) \
   --work $(OWN_CHECKS_$(1))/levels_report

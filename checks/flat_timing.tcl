@@ -1,28 +1,80 @@
 # Flat timing across the hierarchy
+#
+# Times the whole hierarchy flat: each level's netlist and parasitics as the
+# sign-off command exported them from its layout (layout/final.v and
+# parasitics/CORNER.spef of that level's run), with the top's func
+# constraints. Port budgets count from the reference pins that the
+# revision's hand-off constraints name: the register nearest the mean clock
+# arrival of the top's own registers, as the top's sign-off takes it. A mean
+# taken over the flat design would also count the partitions' registers,
+# which the top's sign-off and the chip's constraints leave out, and would
+# move the ports' budgets by that difference.
 
-set build $::env(FLAT_BUILD)
 set reports $::env(FLAT_REPORTS)
-# The top of another revision may come from a folder of its own
-set top_build $build/top
-if {[info exists ::env(FLAT_TOP)] && $::env(FLAT_TOP) ne ""} {
-  set top_build $::env(FLAT_TOP)
-}
-set level_builds [list lane $build/lane distributor $build/distributor top $top_build]
+set runs [dict create lane $::env(FLAT_LANE_RUN) distributor $::env(FLAT_DISTRIBUTOR_RUN) top $::env(FLAT_TOP_RUN)]
+set handoff_sdc $::env(FLAT_HANDOFF_SDC)
 file mkdir $reports
 set partitions {u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane u_distributor distributor}
 set misses {}
 
+proc fail {message} {
+  puts "flat timing: $message"
+  puts "flat timing: FAIL"
+  exit 1
+}
+
 proc need {path} {
   if {![file isfile $path]} {
-    puts "flat timing: missing input $path"
-    puts "flat timing: FAIL"
-    exit 1
+    fail "missing input $path"
   }
   return $path
 }
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# The reference pin of each clock in the hand-off constraints. Every input
+# and output delay of a clock must name the same pin.
+proc handoff_references {sdc} {
+  set found [dict create]
+  set channel [open [need $sdc]]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+      continue
+    }
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      if {[regexp {^set_input_delay } $line]} {
+        close $channel
+        fail "an input delay of $clock in $sdc names no reference pin: $line"
+      }
+      continue
+    }
+    incr count
+    if {[dict exists $found $clock] && [dict get $found $clock] ne $pin} {
+      close $channel
+      fail "$sdc names two reference pins for $clock: [dict get $found $clock] and $pin"
+    }
+    dict set found $clock $pin
+  }
+  close $channel
+  if {$count == 0} {
+    fail "$sdc names no reference pin"
+  }
+  return $found
+}
+set references [handoff_references $handoff_sdc]
+dict for {clock pin} $references {
+  puts "flat timing: $clock budgets count from $pin, as in $handoff_sdc"
+}
+foreach clock {clk pclk} {
+  if {![dict exists $references $clock]} {
+    fail "$handoff_sdc names no reference pin for $clock"
+  }
 }
 
 # libraries of both corners
@@ -33,40 +85,49 @@ foreach {corner variable} {slow FLAT_SLOW_LIBS fast FLAT_FAST_LIBS} {
   }
 }
 
-# every level's routed netlist, linked with the hierarchy kept
-foreach {level folder} $level_builds {
-  puts "flat timing: reading $folder/final.v"
-  read_verilog [need $folder/final.v]
+# every level's netlist from its sign-off run, linked with the hierarchy kept
+foreach level {lane distributor top} {
+  set netlist [dict get $runs $level]/layout/final.v
+  puts "flat timing: reading $netlist"
+  read_verilog [need $netlist]
 }
 if {![link_design -hier -no_black_boxes trb_top]} {
-  puts "flat timing: the netlists do not link, a cell has no library"
-  puts "flat timing: FAIL"
-  exit 1
+  fail "the netlists do not link, a cell has no library"
 }
 foreach {instance level} $partitions {
   if {[get_cells -quiet $instance] eq ""} {
-    puts "flat timing: the top has no instance $instance"
-    puts "flat timing: FAIL"
-    exit 1
+    fail "the top has no instance $instance"
+  }
+}
+dict for {clock pin} $references {
+  if {[get_pins -quiet $pin] eq ""} {
+    fail "the flat design has no reference pin $pin"
   }
 }
 
-# Parasitics of the top and of each partition at its instances. The kit has
-# one set of extraction rules, so one file serves both corners.
+# Parasitics of each corner from the sign-off runs: the top's, and each
+# partition's at its instances
 proc read_parasitics {} {
-  puts "flat timing: reading $::top_build/final.spef"
-  read_spef [need $::top_build/final.spef]
-  foreach {instance level} $::partitions {
-    puts "flat timing: reading $::build/$level/final.spef at $instance"
-    read_spef -path $instance [need $::build/$level/final.spef]
+  foreach {corner file} {slow SS fast FF} {
+    set spef [dict get $::runs top]/parasitics/$file.spef
+    puts "flat timing: reading $spef for $corner"
+    read_spef -corner $corner [need $spef]
+    foreach {instance level} $::partitions {
+      set spef [dict get $::runs $level]/parasitics/$file.spef
+      puts "flat timing: reading $spef at $instance for $corner"
+      read_spef -corner $corner -path $instance [need $spef]
+    }
   }
 }
 read_parasitics
 
-# The top's func constraints, with the routed tree. The block buffer macros
-# have only a typical view and get the doubled derate as in the lane.
+# The top's func constraints, with the routed tree and the hand-off's
+# reference pins. The block buffer macros have only a typical view and get
+# the doubled derate as in the lane.
 set ::clock_tree_built 1
 set ::typical_only_views {fakeregfile_128x64}
+set ::port_reference_pin(clk) [dict get $references clk]
+set ::port_reference_pin(pclk) [dict get $references pclk]
 puts "flat timing: reading constraints/top/func.sdc"
 read_sdc [need constraints/top/func.sdc]
 set_propagated_clock [all_clocks]
@@ -80,9 +141,7 @@ read_parasitics
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set lines [split $annotation "\n"]
 if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> count]} {
-  puts "flat timing: cannot read the annotation report: [lindex $lines 0]"
-  puts "flat timing: FAIL"
-  exit 1
+  fail "cannot read the annotation report: [lindex $lines 0]"
 }
 set bare {}
 foreach line [lrange $lines 1 end] {

@@ -38,8 +38,20 @@ if {![info exists ::omit_driving_cell] || !$::omit_driving_cell} {
 }
 set_load 10 [all_outputs]
 
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+# Port budgets count from the register nearest the mean clock arrival. The
+# flat timing check of the whole hierarchy names the hand-off's reference
+# pins in port_reference_pin, since its own mean would also count the
+# partitions' registers, which the top leaves out.
+if {[info exists ::port_reference_pin(clk)]} {
+  set core [list -clock clk -reference_pin [get_pins $::port_reference_pin(clk)]]
+} else {
+  set core [at_mean_arrival clk]
+}
+if {[info exists ::port_reference_pin(pclk)]} {
+  set apb [list -clock pclk -reference_pin [get_pins $::port_reference_pin(pclk)]]
+} else {
+  set apb [at_mean_arrival pclk]
+}
 
 # FFT input bus
 set_input_delay {*}$core -max 580 [get_ports {fft_data[*] fft_valid fft_start}]
