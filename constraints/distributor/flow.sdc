@@ -24,8 +24,12 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # FFT bus, 580 ps late at the top pins
+# The layout gives it 6 ps more hold than sign-off asks. At the top these
+# inputs reach registers clocked about 40 ps after the top's own, and flat
+# timing read their hold 2.9 ps worse than the top's sign-off through this
+# level's timing view (fft_data[577] of revision B0), so the margin stays here.
 set_input_delay {*}$outside -max 630 [get_ports {in_data[*] in_valid in_start}]
-set_input_delay {*}$outside -min 0 [get_ports {in_data[*] in_valid in_start}]
+set_input_delay {*}$outside -min -6 [get_ports {in_data[*] in_valid in_start}]
 
 # Bins to the lanes
 set_output_delay {*}$outside -max 450 [get_ports {out_data[*] out_valid[*] out_start[*]}]
