@@ -645,11 +645,13 @@ The distributor's inputs are on its south edge and its outputs, select codes, cl
 Power and clock structure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has M1 and M2 rails, M4 to M5 connections to the macros' rails, and M5 straps at a 1.488 um pitch, which are its supply pins.
-The distributor has rails, M5 straps and M6 straps, which are its supply pins.
+Each lane has M1 and M2 rails, M4 to M5 connections to the macros' rails, and M5 straps at a 1.488 um pitch; its supply pins are the pieces of those straps under the top's M6 straps.
+The distributor has rails, M5 straps and M6 straps; its supply pins are the pieces of its M6 straps under the top's M7 straps.
+One setting gives the top's M6 and M7 straps and the partitions' supply pins under them, so that they cannot drift apart.
 The top has rails in its own strips, M6 straps over the lanes joining the lanes' M5 pins, M7 straps over the whole die joining the distributor's M6 pins and the strips, and an M8 and M9 mesh over the whole die.
 The static drop of 3% is shared as 2.0% for the top and 1.0% inside each partition.
-The M8 and M9 mesh has straps 1.6 um wide at a pitch of 10.8 um, the M9 straps running north to south, VSS at x = 5.0 + 10.8k and VDD at x = 8.2 + 10.8k.
+The M9 straps are 1.6 um wide at a pitch of 10.8 um, running north to south, VSS at x = 5.0 + 10.8k and VDD at x = 8.2 + 10.8k.
+The M8 straps are 1.6 um wide at half that pitch, 5.4 um, since M8 carries the bumps' current across the die to the M7 straps; at the M9 pitch the top's drop read 2.0% on VDD.
 The chip feeds the block through its bumps onto the M9 straps, at a pitch of 43.2 um in both directions for each supply: VDD at x = 8.2 + 43.2k and VSS at x = 26.6 + 43.2k (k = 0 to 7), in four rows at y = 12.0, 55.2, 98.4 and 141.6 um, 32 feed points for each supply.
 The drop is judged from them, with each block buffer macro taken as 2 mW.
 Each partition's own drop is judged from its supply pins.

@@ -45,6 +45,11 @@ set strap_pitch $die_strap_pitch
 set strap_offset $die_strap_offset
 set mesh_width 1.6
 set mesh_spacing 1.6
+# M8 straps stand at half the M9 pitch. M9's straps are the block's supply
+# pins; M8 carries the bumps' current across the die to the M7 straps, and
+# the top's drop read 2.0017% on VDD with M8 at the M9 pitch.
+set mesh_m8_pitch 5.4
+set mesh_m8_spacing 1.1
 set mesh_pitch 10.8
 set mesh_offset 5.0
 # Each partition's power for the drop estimate, the larger of the lane's
