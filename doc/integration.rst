@@ -114,20 +114,20 @@ Clocks
      - 1.125 GHz (888.8 ps)
      - 100 MHz
      - 27 ps setup, 8 ps hold
-     - 313, 233, 187 ps
-     - 311, 231, 186 ps
+     - 333, 249, 201 ps
+     - 333, 248, 200 ps
    * - ``pclk``
      - east
      - 100 MHz
      - 100 MHz
      - 300 ps
-     - 98, 72, 58 ps
-     - 101, 74, 59 ps
+     - 104, 77, 61 ps
+     - 102, 74, 59 ps
 
 ``clk`` and ``pclk`` are asynchronous, and the block crosses between them itself, so you need no timing relation between them.
 The insertion delay is the mean clock arrival at the top's own registers, measured from the pin.
-The figures come from the sign-off runs of release 1.0 (the README names the commit).
-In those runs the registers at the ports lay within 18 ps (A0) and 20 ps (B0) of the mean clock arrival, at every corner.
+The figures come from the sign-off runs of release 1.1 (the README names the commit).
+In those runs the registers at the ports lay within 13 ps (A0) and 14 ps (B0) of the mean clock arrival, at every corner.
 The timing models give each clock pin its shortest and longest path into the block at each corner, so your clock tree can be balanced against them.
 
 Neighbouring blocks
@@ -216,6 +216,7 @@ Power
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide, running over the whole height at a pitch of 10.8 um, VSS at x = 5.0 + 10.8k and VDD at x = 8.2 + 10.8k.
 A0 has 32 straps of each supply, the last VDD strap at x = 343.0 and the last VSS strap at x = 339.8.
 The abstract offers the supplies on M9 only.
+Under them the block's M8 straps run east to west at half that pitch, 5.4 um.
 
 The chip feeds the block through bumps on these straps, 32 feed points for each supply:
 
@@ -250,7 +251,7 @@ Inside the block each partition's supply pins are the pieces of its own top stra
      - 104 M6 pieces, 0.544 x 0.288 um
      - M7, 0.544 um, VSS centres 0.2 + 10.688k um and VDD 1.288 + 10.688k um from the die's west edge
 
-Sign-off's drop check, with each lane at 18.0 mW and the distributor at its own run's 8.47 mW, measured these shares (sign-off runs of the commits named in runs/landings.rst):
+Sign-off's drop check, with each lane at 18.0 mW and the distributor at its own run's 8.58 mW, measured these shares in the sign-off runs of release 1.1 (the README names the commit):
 
 .. list-table::
    :header-rows: 1
@@ -260,20 +261,20 @@ Sign-off's drop check, with each lane at 18.0 mW and the distributor at its own 
      - VSS
      - Share
    * - top A0, bumps to the partitions' pins and the top's rails
-     - 1.72%
-     - 1.53%
+     - 0.94%
+     - 1.05%
      - 2.0%
    * - top B0
-     - 1.76%
-     - 1.54%
+     - 0.94%
+     - 1.05%
      - 2.0%
    * - lane, inside (35.77 mW, its macros at their Liberty power plus 2 mW)
      - 0.42%
      - 0.42%
      - 1.0%
    * - distributor, inside
-     - 0.19%
-     - 0.19%
+     - 0.18%
+     - 0.18%
      - 1.0%
 
 The lane's and the distributor's figures are the worse rail of each (sign-off gives one figure a level).

@@ -338,3 +338,146 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die
      - landings.rst
+   * - 446cffb on the layouts of b5625c4
+     - flat A0
+     - flat timing with sign-off's netlists, parasitics and the hand-off's reference pins, PASS
+     - +20.1
+     - 0
+     - +2.1 (FF)
+     - as b5625c4
+     - 0
+     - 0
+     - as b5625c4
+     - flat_hold.rst
+   * - 446cffb on the layouts of b5625c4
+     - flat B0
+     - flat timing, FAIL on FFT inputs into the distributor
+     - +22.4
+     - 0
+     - -1.9 (FF), total -103.7
+     - as b5625c4
+     - 0
+     - 0
+     - as b5625c4
+     - flat_hold.rst
+   * - 6c557fc
+     - lane
+     - clean make signoff, SIGNOFF PASS
+     - +30.3
+     - 0
+     - +5.7 (FF)
+     - 1,153
+     - 0
+     - 0
+     - 7,850.8 die
+     - mesh_m8.rst
+   * - 6c557fc
+     - distributor
+     - clean make signoff, SIGNOFF PASS
+     - +74.9
+     - 0
+     - +7.4 (FF)
+     - 2,044
+     - 0
+     - 0
+     - 5,700.0 die
+     - mesh_m8.rst, flat_hold.rst
+   * - 6c557fc
+     - top
+     - clean make signoff, SIGNOFF FAIL (drop 2.0017% on VDD)
+     - +16.4
+     - 0
+     - +3.0 (FF)
+     - not counted
+     - 0
+     - 0
+     - 54,876.9 die
+     - mesh_m8.rst
+   * - 6c557fc
+     - top B0
+     - clean make signoff, SIGNOFF FAIL (drop 2.0023% on VDD)
+     - +19.5
+     - 0
+     - +1.8 (FF)
+     - not counted
+     - 0
+     - 0
+     - 49,385.8 die
+     - mesh_m8.rst
+   * - trial on 6c557fc
+     - top
+     - global route, no rows in the channels between lanes; stopped
+     - -54.2
+     - not counted
+     - -5.9
+     - not counted
+     - 0
+     - not routed
+     - 54,876.9 die
+     - mesh_m8.rst
+   * - trial on 6c557fc
+     - top
+     - detailed route, M5 straps down the channels; extraction stopped on shorts with FFT pins
+     - -33.1 at global route
+     - not counted
+     - -2.0 at global route
+     - not counted
+     - 0
+     - 4 markers
+     - 54,876.9 die
+     - mesh_m8.rst
+   * - trial on 6c557fc
+     - top
+     - detailed route and sign-off drop check, M8 at half pitch
+     - +15.3 (flow)
+     - 0
+     - +5.0 (FF, flow)
+     - not counted
+     - 0
+     - 0
+     - 54,876.9 die
+     - mesh_m8.rst
+   * - d174376
+     - lane
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +30.3
+     - 0
+     - +5.7 (FF)
+     - 1,153
+     - 0
+     - 0
+     - 7,850.8 die, 52.9% placed, 55.7% routed
+     - release_1_1.rst
+   * - d174376
+     - distributor
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +74.9
+     - 0
+     - +7.4 (FF)
+     - 2,044
+     - 0
+     - 0
+     - 5,700.0 die, 49.7% placed, 56.4% routed
+     - release_1_1.rst
+   * - d174376
+     - top
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +22.0
+     - 0
+     - +1.9 (FF)
+     - 2,940
+     - 0
+     - 0
+     - 54,876.9 die, 72.6% routed
+     - release_1_1.rst, mesh_m8.rst
+   * - d174376
+     - top B0
+     - clean make signoff, SIGNOFF PASS, release PASS
+     - +22.0
+     - 0
+     - +1.6 (FF)
+     - 3,016
+     - 0
+     - 0
+     - 49,385.8 die, 80.7% routed
+     - release_1_1.rst

@@ -119,7 +119,7 @@ The top's routed hold floor was raised to 5 ps for that measured step (commit b5
 Flat timing across the three levels misses hold at FF on that build, in A0 by 3.4 ps (total -554 ps), worst on ``fft_data[254]`` into a distributor input register, and in B0 by 2.7 ps (total -284 ps), and stands as a miss; so ``own checks a0`` and ``own checks b0`` both end FAIL (flat_timing), with every other own check passing (scan shift with 0 wrong bits, the four-state reset runs, the levels report, the floorplan checks).
 Its input delay counts from the clock pin nearest the mean arrival of every register of the flat design, partitions included, which arrives 8 ps earlier than the pin that the top's own run takes (177.9 against 185.9 ps); the rest is the step from the distributor's timing view to its flat netlist.
 Setup in the flat runs met at SS, by +11.5 ps (A0) and +13.9 ps (B0).
-Which reference the flat check should take, and a repair of these inputs if the miss stands, are not done in this record.
+Which reference the flat check should take, and a repair of these inputs if the miss stands, are not done in this record; flat_hold.rst takes up both.
 
 No grid change at the top was needed, so the cuts of the landings and the width of the M6 straps over the lanes are as in release 1.0.
 

@@ -1,0 +1,107 @@
+Release 1.1 sign-off run
+========================
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` ran in a fresh clone of commit d174376 with an empty build folder.
+It built the lane and the distributor side by side, then the top, revision B0 from the top's routed database, B0's equivalence proof and the hand-off views of both revisions, ran the sign-off command on the four configurations, and ran the project's own checks on both revisions.
+It took 44 minutes, about 4 of them building, and wrote 11 GB.
+The target ended ``signoff: PASS, every configuration signed off and every own check passed``.
+
+The run recorded its figures (``--record``), because the distributor's hold margin and the top's mesh moved them: the distributor's setup slack from +92.6 to +74.9 ps, within a hair of the record check's 2% of the period (17.8 ps), and the top's cell area by 2.0%.
+In this run the record check therefore reads ``N/A: 15 figures were written to runs/signoff.csv, not compared``; the file it wrote is committed, and the release runs below compared against it.
+The hand-off pin tables it wrote are those already in handoff/, byte for byte.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold (ps)
+     - Drop (limit)
+     - Power
+   * - lane
+     - SIGNOFF PASS, 28 checks passed
+     - +30.3, +5.7
+     - 0.42% (1.0%)
+     - 35.77 mW, 11.14 mW without its three macros
+   * - distributor
+     - SIGNOFF PASS, 27 checks passed
+     - +74.9, +7.4
+     - 0.18% (1.0%)
+     - 8.58 mW
+   * - top (A0)
+     - SIGNOFF PASS, 29 checks passed
+     - +22.0, +1.9
+     - 0.94% VDD, 1.05% VSS (2.0%)
+     - 86.09 mW
+   * - top_b0 (B0)
+     - SIGNOFF PASS, 30 checks passed
+     - +22.0, +1.6
+     - 0.94% VDD, 1.05% VSS (2.0%)
+     - 86.09 mW
+
+Setup is at SS and hold at FF, func mode, the worst of each run; each partition's drop is the worse rail (sign-off gives one figure a level).
+At the top each lane counts at the 18.0 mW of the top's limits, and the distributor at its own run's 8.58 mW.
+Lane, distributor, top and B0 added 1,153, 2,044, 2,940 and 3,016 hold cells; the router left no marker at any level.
+B0's netlist was proven equal to A0's, register by register, with the five partitions compared at their pins, and B0's frozen check passed with the 124 east pins as its only pin changes.
+
+Own checks
+----------
+
+Both ``own checks a0: PASS`` and ``own checks b0: PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A0
+     - B0
+   * - scan shift, every chain
+     - 21 top chains and the partitions' chains, 0 wrong bits
+     - 21 top chains, 0 wrong bits
+   * - four-state reset, 16,080 samples of 42 controls
+     - 0 unknown on the RTL and on the routed netlists
+     - 0 unknown on the routed netlists
+   * - flat timing, setup at SS and hold at FF
+     - +22.0 ps, +2.5 ps (worst hold ``apb_pwdata[7]`` into the APB bridge; FFT inputs into the distributor +13.6 ps)
+     - +22.0 ps, +0.8 ps (``apb_pwdata[9]``; FFT inputs +13.3 ps)
+   * - SLVT share
+     - lane 18.8%, distributor 2.0%, top 8.2%
+     - top 8.1%
+   * - skew between levels on clk, slow and fast (bound 262 ps)
+     - 45.8 ps, 32.8 ps
+     - 45.7 ps, 32.7 ps
+   * - floorplan, largest plain square
+     - pass, 10.50 um
+     - pass, 9.75 um
+   * - floorplan, placed utilization
+     - lane 52.9%, distributor 49.7%, top 71.7%
+     - as A0
+
+Flat timing now reads each level's netlist and parasitics from its sign-off run and counts port budgets from the hand-off constraints' reference pins (flat_hold.rst).
+
+Release runs
+------------
+
+``signoff run --release`` ran on each configuration of the same build, each with its own ``--out``: the lane and the distributor one after the other at ``-j 3``, started while ``make signoff`` ran B0's sign-off, and the top and B0 side by side at ``-j 5`` once it had ended.
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS distributor: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each release run also passed the record check against the figures that ``make signoff`` had recorded, so the layouts and the runs repeated.
+At a release only the design's own bench counts for mutants: the lane read 96.7% (control 85%), the distributor 96.7% (90%) and the top 93.3% (85%), over their bars.
+
+Excerpts of each configuration's run, with the worst setup and hold paths of each mode and the release run's verdict, are in runs/signoff/.
+
+Margins
+-------
+
+Hold at FF is met at the top with +1.9 ps (A0) and +1.6 ps (B0), and flat with +0.8 ps in B0, on APB inputs into the bridge's registers; the FFT inputs, which missed before, now have +13 ps.
+Setup is met at every level with at least +22.0 ps.
+The lane's power without its macros is 11.14 mW, under the 12 mW that the top's limits allow a lane's logic.
