@@ -45,7 +45,7 @@ Verdicts
 Setup is at SS and hold at FF, func mode, the worst of each run; each partition's drop is the worse rail (sign-off gives one figure a level).
 At the top each lane counts at the 18.0 mW of the top's limits, and the distributor at its own run's 8.58 mW.
 Lane, distributor, top and B0 added 1,153, 2,044, 2,940 and 3,016 hold cells; the router left no marker at any level.
-B0's netlist was proven equal to A0's, register by register, with the five partitions compared at their pins, and B0's frozen check passed with the 124 east pins as its only pin changes.
+B0's netlist was proven equal to A0's, register by register, with the five partitions compared at their pins (the proof's log is kept with the tools, in tools/logs/b0_equivalence_1_1.txt), and B0's frozen check passed with the 124 east pins as its only pin changes.
 
 Own checks
 ----------
