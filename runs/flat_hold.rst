@@ -8,7 +8,7 @@ What the check timed
 --------------------
 
 The check read each level's netlist and one parasitics file from the flow's build folders, and its port budgets counted from the clock pin nearest the mean arrival of every register of the flat design.
-That mean includes the partitions' registers, which the top's sign-off leaves out when it chooses its reference (the sign-off command's constraint helper skips hardened blocks), so the flat budgets started 8 ps earlier than the top's (177.9 against 185.9 ps on A0).
+That mean includes the partitions' registers, which the top's sign-off leaves out when it chooses its reference (the sign-off command's port budget procedure skips hardened blocks), so the flat budgets started 8 ps earlier than the top's (177.9 against 185.9 ps on A0).
 The chip times the block by its hand-off constraints, which name the top's reference pin explicitly, so that pin is the contract the flat netlist has to meet.
 
 The check now (commit 446cffb):
