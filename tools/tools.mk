@@ -13,11 +13,14 @@ SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC_FILE)
 # place and route, one Tcl stage script a call
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 
-# equivalence of the last netlist with the RTL
+# equivalence of a layout netlist with the RTL, with the synthesis stages of
+# the level as hints; EQ_DIR is the checker's working folder
+EQ_DIR ?= $(BUILD_DIR)/equivalence
+EQ_STAGES ?= $(BUILD_DIR)/stages
 EQUIVALENCE_RUN = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" LIB_FILES="$(CELL_LIBS)" MACRO_LIB_FILES="$(MACRO_LIBS)" \
-	NETLIST=$(EQ_NETLIST) STAGES=$(BUILD_DIR)/stages THREADS=$(THREADS) BUDGET=1800 \
+	NETLIST=$(EQ_NETLIST) STAGES=$(EQ_STAGES) THREADS=$(THREADS) BUDGET=1800 \
 	SCAN_ENABLE=scan_en SCAN_OUT=$(SCAN_OUT_PORT) CLOCKS="$(CLOCKS)" \
-	bash $(CURDIR)/tools/equivalence.sh $(BUILD_DIR)/equivalence
+	bash $(CURDIR)/tools/equivalence.sh $(EQ_DIR)
 
 # simulation in four states, SIM_LIST naming the sources and SIM_TOP the bench
 SIM_RUN = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 -f $(SIM_LIST) --top $(SIM_TOP)
