@@ -110,7 +110,7 @@ SHELL = /bin/bash
 .ONESHELL:
 .PHONY: synth floorplan pins macros pdn taps scan_swap gplace dplace \
 	cts grt drt gds views handoff routed_picture \
-	checks equivalence ci ci-lane picture run clean \
+	checks equivalence routed_equivalence routed_equivalence_run ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
 	flat_timing floorplan_placed signoff small_picture
 
@@ -271,6 +271,22 @@ equivalence: gplace
 	touch $(BUILD_DIR)/10_equivalence.ok
 	$(call stage_end,10_equivalence)
 
+# The routed netlist with the RTL, by the same proof, for every level and for
+# B0 (eco/eco.mk). The run target takes the netlist in BUILD_DIR and the
+# synthesis stages in EQ_STAGES, so that B0's folder can use A0's.
+routed_equivalence: drt
+	$(MAKE) --no-print-directory routed_equivalence_run
+
+routed_equivalence_run: EQ_NETLIST = $(BUILD_DIR)/final.v
+routed_equivalence_run: EQ_DIR = $(BUILD_DIR)/routed_equivalence
+routed_equivalence_run:
+	$(call stage_begin,16_equivalence,$(EQ_NETLIST) $(DESIGN_FILE) $(RTL_FILES) $(MACRO_LIBS) \
+		tools/equivalence.sh tools/strip_ports.py tools/tools.mk,$(BUILD_DIR)/16_equivalence.ok)
+	rm -f $(BUILD_DIR)/16_equivalence.ok
+	$(EQUIVALENCE_RUN) 2>&1 | tee $(LOG_DIR)/16_equivalence.log
+	touch $(BUILD_DIR)/16_equivalence.ok
+	$(call stage_end,16_equivalence)
+
 # Continuous integration. The function checks of every level, the mutants
 # and the coverage, the lane's flow through global placement with its
 # checks and its proof, and the early sign-off of every level. The top is synthesized on the
@@ -414,6 +430,10 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=top gds
 	$(MAKE) --no-print-directory b0
 	run_check b0_equivalence $(MAKE) --no-print-directory b0_equivalence
+	for level in lane distributor top; do
+	  run_check routed_equivalence_$$level $(MAKE) --no-print-directory LEVEL=$$level routed_equivalence
+	done
+	run_check routed_equivalence_b0 $(MAKE) --no-print-directory b0_routed_equivalence
 	run_check handoff $(MAKE) --no-print-directory handoff_top
 	mkdir -p $(SIGNOFF_RUNS)
 

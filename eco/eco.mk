@@ -17,7 +17,7 @@ B0_MAKE = $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(B0_DIR) B0_FROM=$(B
 	PARTITION_VIEW_FILES="$(call b0_views,_SS.lib) $(call b0_views,.lef)" \
 	MACRO_GDS="$(foreach level,lane distributor,$(B0_PARTITIONS)/$(level)/final.gds)"
 
-.PHONY: b0 b0_start b0_outline b0_route b0_gds b0_equivalence b0_proof b0_check b0_picture b0_picture_run
+.PHONY: b0 b0_start b0_outline b0_route b0_gds b0_equivalence b0_routed_equivalence b0_proof b0_check b0_picture b0_picture_run
 
 # B0 starts from A0's routed top, which make brings up to date first unless
 # B0_FROM names another
@@ -65,6 +65,10 @@ b0_proof:
 	$(NETLIST_EQUIVALENCE_RUN) 2>&1 | tee $(LOG_DIR)/b0_equivalence.log
 	touch $(BUILD_DIR)/b0_equivalence.ok
 	$(call stage_end,b0_equivalence)
+
+# B0's routed netlist with the RTL, with A0's synthesis stages as hints
+b0_routed_equivalence: b0
+	$(B0_MAKE) EQ_STAGES=$(B0_FROM)/stages routed_equivalence_run
 
 # Outline, pins, control logic and the channel limit of B0 against A0, by
 # the floorplan check's B0 mode
