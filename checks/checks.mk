@@ -53,7 +53,8 @@ run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS) -
 endef
 
 # A0 with the partitions' own checks, the RTL's four-state run and the
-# placed floorplans of every level
+# placed floorplans of every level, and the partitions' timing views corner
+# against corner
 own_checks_a0:
 	$(call own_checks_begin,a0)
 	$(call own_top_checks,a0)
@@ -61,6 +62,8 @@ own_checks_a0:
 	  --work $(OWN_CHECKS_a0)/reset_xcheck
 	for level in lane distributor; do
 	  run_check floorplan_$$level $(MAKE) --no-print-directory LEVEL=$$level floorplan_placed
+	  run_check view_corners_$$level $(PYTHON) checks/view_corners.py \
+	    $(foreach corner,SS TT FF,$(CURDIR)/build/$$level/views/trb_$${level}_$(corner).lib)
 	done
 	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_a0) floorplan_placed
 	$(call own_checks_end,a0)
