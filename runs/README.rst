@@ -481,3 +481,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die, 80.7% routed
      - release_1_1.rst
+   * - 5398d12
+     - lane
+     - clean make signoff repeated, SIGNOFF PASS, record check passed, routed netlist proven equal to the RTL
+     - +30.3
+     - 0
+     - +5.7 (FF)
+     - 1,153
+     - 0
+     - 0
+     - 7,850.8 die, 52.9% placed, 55.7% routed
+     - release_1_1.rst, routed_equivalence.rst
+   * - 5398d12
+     - distributor
+     - clean make signoff repeated, SIGNOFF PASS, record check passed, routed netlist proven equal to the RTL
+     - +74.9
+     - 0
+     - +7.4 (FF)
+     - 2,044
+     - 0
+     - 0
+     - 5,700.0 die, 49.7% placed, 56.4% routed
+     - release_1_1.rst, routed_equivalence.rst
+   * - 5398d12
+     - top
+     - clean make signoff repeated, SIGNOFF PASS, record check passed, routed netlist proven equal to the RTL
+     - +22.0
+     - 0
+     - +1.9 (FF)
+     - 2,940
+     - 0
+     - 0
+     - 54,876.9 die, 72.6% routed
+     - release_1_1.rst, routed_equivalence.rst
+   * - 5398d12
+     - top B0
+     - clean make signoff repeated, SIGNOFF PASS, record check passed, routed netlist proven equal to the RTL
+     - +22.0
+     - 0
+     - +1.6 (FF)
+     - 3,016
+     - 0
+     - 0
+     - 49,385.8 die, 80.7% routed
+     - release_1_1.rst, routed_equivalence.rst

@@ -105,3 +105,11 @@ Margins
 Hold at FF is met at the top with +1.9 ps (A0) and +1.6 ps (B0), and flat with +0.8 ps in B0, on APB inputs into the bridge's registers; the FFT inputs, which missed before, now have +13 ps.
 Setup is met at every level with at least +22.0 ps.
 The lane's power without its macros is 11.14 mW, under the 12 mW that the top's limits allow a lane's logic.
+
+Repeated run
+------------
+
+A second ``make signoff SIGNOFF_ARGS="-j 12"`` ran in a fresh clone of commit 5398d12 with an empty build folder, on 2026-12-24.
+That commit changes no input of any layout from d174376; it adds the proofs of the routed netlists (routed_equivalence.rst) to the target.
+It ended ``signoff: PASS, every configuration signed off and every own check passed`` after 48 minutes, with SIGNOFF PASS for the lane (29 checks passed), the distributor (28), the top (30) and B0 (31): each run's record check passed against the figures of release 1.1's run, which it repeated to the last digit of its report (setup +30.3, +74.9, +22.0 and +22.0 ps; hold +5.7, +7.4, +1.9 and +1.6 ps; power 35.77, 8.58, 86.09 and 86.09 mW).
+The proofs of the four routed netlists against the RTL passed, and flat timing read the same +22.0 ps of setup and +2.5 ps (A0) and +0.8 ps (B0) of hold.

@@ -29,3 +29,5 @@ On release 1.1's views (the clean run at commit d174376) it read, first entry of
      - 134.0 to 174.4
 
 Given the lane's slow view in place of its fast one, the check failed on all 372 arcs (``view_corners: FAIL, 372 of 372 arcs``).
+
+``make own_checks_a0`` at commit 0340250, on the build of the repeated clean run of release 1.1 (release_1_1.rst), ran the check on both partitions and passed, with the same figures as above, and ended ``own checks a0: PASS``.

@@ -23,6 +23,13 @@ It contains what release 1.0 contains, with these changes:
 
 The hand-off views of both revisions (`make handoff_top`) come from this run; the pin tables in `handoff/` are unchanged from release 1.0, and the supply pins of the partitions inside the block are new (`doc/integration.rst`).
 
+## Since release 1.1
+
+These change no layout and no figure of release 1.1; a clean `make signoff` at commit 5398d12 repeated all of them.
+
+- `make signoff` proves each level's routed netlist and B0's equal to the RTL (runs/routed_equivalence.rst).
+- The A0 own checks hold the partitions' timing views corner against corner, so that a fast view can't carry slow delays (runs/view_corners.rst).
+
 ## Release 1.0
 
 Release 1.0 contains both revisions of the block: the RTL and its testbench, the constraints of both modes, the flow that builds every level from the RTL and B0 from A0 by a scripted ECO, the sign-off configurations, and the hand-off views of the chip top that `make handoff_top` writes (GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the SDC of each mode and the pin tables in `handoff/`).
@@ -31,7 +38,7 @@ Its record is runs/release.rst: the lane and the distributor signed off, and the
 
 ## Status
 
-Figures from release 1.1's clean run at commit d174376 (runs/release_1_1.rst).
+Figures from release 1.1's clean run at commit d174376 (runs/release_1_1.rst); a second clean `make signoff` at commit 5398d12, which changed no layout input, repeated every one of them.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | A0 | B0 |
 |---|---|---|
@@ -52,13 +59,14 @@ Figures from release 1.1's clean run at commit d174376 (runs/release_1_1.rst).
 | layers: lane M5, distributor M6, top M7, M8/M9 power | met | met |
 | static drop at most 3% (top 2.0%, partitions 1.0%), 2 mW per buffer macro | lane 0.42%, distributor 0.18%; top 0.94% VDD, 1.05% VSS | top 0.94% VDD, 1.05% VSS |
 | power of the workload | lane 35.77 mW (11.14 mW without its macros), distributor 8.58 mW, top 86.09 mW | top 86.09 mW |
-| DRC, LVS, equivalence | pass at every level | pass; B0's netlist proven equal to A0's |
+| DRC, LVS, equivalence | pass at every level; each level's routed netlist proven equal to the RTL (runs/routed_equivalence.rst) | pass; B0's netlist proven equal to A0's and to the RTL |
 | coverage 90% of lines and branches | lane 99.8% / 99.7%, distributor 100% / 100%, top 99.8% / 99.5% | as A0 |
 | mutants | lane 100% (control 85%), distributor 100% (95%), top 93.3% (85%); survivors in tb/README.rst | as A0 |
 | hold cells | lane 1,153, distributor 2,044, top 2,940 | top 3,016 |
 
 Timing and power through the SRAM macros rest on their typical-only model with a 10% derate and are estimates.
 Hold at the top is met with less than 2 ps on APB inputs into the bridge, in sign-off and flat.
+Sign-off's comparison of netlist and RTL rests 779 compare points of the lane's rotators and 272 of the top's loop filters on random cycles; the project's equivalence proof of each routed netlist, which `make signoff` runs since commit 5398d12, covers them.
 
 ## Layout of the repository
 
@@ -72,7 +80,7 @@ Hold at the top is met with less than 2 ps on APB inputs into the bridge, in sig
 | `flow/` | the layout's Tcl stages and Python floorplan and pin scripts, by level, and the hand-off views |
 | `eco/` | revision B0, the outline-shrink ECO on A0's routed top |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing, SLVT and clocks |
+| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing, SLVT and clocks, timing views by corner |
 | `signoff/` | the sign-off configurations of lane, distributor, top and top_b0, the specification's limits and the open items |
 | `handoff/` | the generated pin tables of both revisions |
 | `runs/` | the runs table, run records, report excerpts and layout pictures |
@@ -87,7 +95,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 | `make LEVEL=lane drt gds views` | one level to a routed database, GDS and views; `LEVEL` is `lane`, `distributor` or `top` |
 | `make b0` | revision B0 from A0's routed top, in `build/top_b0`; `make b0_equivalence` proves it against A0 |
 | `make handoff_top` | the hand-off views of both revisions into `build/handoff` |
-| `make signoff` | every level and B0 from a clean checkout to GDS, the hand-off views, the sign-off command on every configuration, and the project's own checks on both revisions |
+| `make signoff` | every level and B0 from a clean checkout to GDS, the equivalence proofs of the routed netlists, the hand-off views, the sign-off command on every configuration, and the project's own checks on both revisions |
 | `make model` | the reference model's self-checks |
 
 A stage is redone when the content of its inputs changes.
