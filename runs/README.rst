@@ -525,3 +525,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die, 80.7% routed
      - release_1_1.rst, routed_equivalence.rst
+   * - 5398d12
+     - lane
+     - DRC alone with seeds 2, 3, every run passed
+     - not run
+     - not run
+     - not run
+     - as above
+     - not run
+     - 0
+     - as above
+     - drc_review.rst
+   * - 5398d12
+     - distributor
+     - DRC alone with seeds 2, 3, every run passed
+     - not run
+     - not run
+     - not run
+     - as above
+     - not run
+     - 0
+     - as above
+     - drc_review.rst
+   * - 5398d12
+     - top
+     - DRC alone with seeds 2, 3, 4, every run passed
+     - not run
+     - not run
+     - not run
+     - as above
+     - not run
+     - 0
+     - as above
+     - drc_review.rst
+   * - 5398d12
+     - top B0
+     - DRC alone with seeds 2, 3, 4, every run passed
+     - not run
+     - not run
+     - not run
+     - as above
+     - not run
+     - 0
+     - as above
+     - drc_review.rst
