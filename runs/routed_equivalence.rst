@@ -16,6 +16,7 @@ The reference is synthesized from the level's RTL; ``scan_en`` is held at 0 and 
 The checker matches registers through the synthesis stages rather than one to one, and at the top, which has two clocks, it does not look for glitches on clocks and resets; crossings are left to sign-off.
 The checker's verdicts are kept with the tools, in tools/logs/routed_equivalence_1_1.txt.
 ``make signoff`` runs all four after building B0 and fails when any of them misses.
+In the repeated clean run of release 1.1 at commit 5398d12 (release_1_1.rst) all four proofs passed inside ``make signoff``.
 
 Results on release 1.1's netlists
 ---------------------------------
