@@ -113,3 +113,23 @@ A second ``make signoff SIGNOFF_ARGS="-j 12"`` ran in a fresh clone of commit 53
 That commit changes no input of any layout from d174376; it adds the proofs of the routed netlists (routed_equivalence.rst) to the target.
 It ended ``signoff: PASS, every configuration signed off and every own check passed`` after 48 minutes, with SIGNOFF PASS for the lane (29 checks passed), the distributor (28), the top (30) and B0 (31): each run's record check passed against the figures of release 1.1's run, which it repeated to the last digit of its report (setup +30.3, +74.9, +22.0 and +22.0 ps; hold +5.7, +7.4, +1.9 and +1.6 ps; power 35.77, 8.58, 86.09 and 86.09 mW).
 The proofs of the four routed netlists against the RTL passed, and flat timing read the same +22.0 ps of setup and +2.5 ps (A0) and +0.8 ps (B0) of hold.
+Its hold reports at FF, split by clock, give the least hold of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (hold uncertainty)
+     - Top A0, sign-off
+     - Top B0, sign-off
+     - Flat A0
+     - Flat B0
+   * - pclk (300 ps)
+     - +1.9, ``apb_pwdata[7]``
+     - +1.6, ``apb_pwdata[9]``
+     - +2.5, ``apb_pwdata[7]``
+     - +0.8, ``apb_pwdata[9]``
+   * - clk (8 ps)
+     - +4.3, ``u_regs.window_delay[3]``
+     - +4.1, ``u_regs.grid_register[1].codes[19]``
+     - +4.4, ``u_regs.window_delay[36]``
+     - +4.1, ``u_regs.grid_register[1].codes[19]``

@@ -66,7 +66,7 @@ Figures from release 1.1's clean run at commit d174376 (runs/release_1_1.rst); a
 | hold cells | lane 1,153, distributor 2,044, top 2,940 | top 3,016 |
 
 Timing and power through the SRAM macros rest on their typical-only model with a 10% derate and are estimates.
-Hold at the top is met with less than 2 ps on APB inputs into the bridge, in sign-off and flat.
+Hold at the top is met with less than 2 ps on APB inputs into the bridge, in sign-off and flat, beyond the APB clock's 300 ps of uncertainty. On the core clock the least hold at the top is +4.3 ps (A0) and +4.1 ps (B0) in sign-off and +4.4 and +4.1 ps flat, beyond its 8 ps, in the repeated run at commit 5398d12 (runs/release_1_1.rst).
 Sign-off's comparison of netlist and RTL rests 779 compare points of the lane's rotators and 272 of the top's loop filters on random cycles; the project's equivalence proof of each routed netlist, which `make signoff` runs since commit 5398d12, covers them.
 
 ## Layout of the repository
