@@ -30,6 +30,7 @@ These change no layout and no figure of release 1.1; a clean `make signoff` at c
 - `make signoff` proves each level's routed netlist and B0's equal to the RTL (runs/routed_equivalence.rst).
 - The A0 own checks hold the partitions' timing views corner against corner, so that a fast view can't carry slow delays (runs/view_corners.rst).
 - Sign-off's DRC checks a sample of each die's windows; further draws of the sample on the repeated run's build passed at every level and brought the windows checked to 76% of the lane, 79% of the distributor, 38% of A0's top and 37% of B0's (runs/drc_review.rst). The rest of the windows are unchecked by the deck.
+- Each note of the sign-off command's notes on closing at version 1.6d that concerns the kit or every kit is set against the file of the flow that follows it (runs/closing_notes.rst); no run was made for it.
 
 ## Release 1.0
 
