@@ -112,7 +112,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence routed_equivalence routed_equivalence_run ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff small_picture
+	flat_timing floorplan_placed signoff small_picture spare_reach
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -136,6 +136,7 @@ echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
 COMMON = $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/landings.tcl \
+	$(FLOW_DIR)/common/spares.tcl \
 	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE) $(PARTITION_VIEW_FILES) $(LAYOUT_HOOKS)
 LEVEL_FILE = $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1).*)
 
@@ -391,6 +392,16 @@ flat_timing:
 		FLAT_REPORTS=$(FLAT_DIR) \
 		FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" \
 		$(PNR) $(CURDIR)/checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_timing.log
+
+# Wire delay at SS over the spare groups' reach, driven by an inverter and
+# by a spare NAND2
+SPARE_REACH_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*) \
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_*.lib*)
+spare_reach:
+	$(PYTHON) flow/spare_reach.py --liberty $(word 1,$(SPARE_REACH_LIBS)) --rc $(PLATFORM_DIR)/setRC.tcl \
+	  --cell INVx1_ASAP7_75t_L
+	$(PYTHON) flow/spare_reach.py --liberty $(word 2,$(SPARE_REACH_LIBS)) --rc $(PLATFORM_DIR)/setRC.tcl \
+	  --cell NAND2x1_ASAP7_75t_L
 
 # Floorplan and scan targets, held on the detailed placement: utilization
 # is a sizing target of the floorplan, and pins, macros and chains don't

@@ -161,7 +161,8 @@ global_connect
 puts "b0: $caps end caps at the new edge"
 
 # Squeeze the moved cells from the old east column into the room, keeping
-# their order across it and their rows
+# their order across it and their rows. The spare groups there move with
+# them, free for the legalization and locked again after it.
 set scale [expr {double($edge - $room_west) / ($old_east - $source_west)}]
 foreach inst $moving {
   set box [$inst getBBox]
@@ -169,6 +170,7 @@ foreach inst $moving {
   set centre [expr {$room_west + ([$box xMin] + $width / 2.0 - $source_west) * $scale}]
   set x [expr {round(($centre - $width / 2.0) / $site_dbu) * $site_dbu}]
   set x [expr {min(max($x, $room_west), $edge - $width)}]
+  $inst setPlacementStatus PLACED
   $inst setLocation $x [$box yMin]
 }
 
@@ -210,6 +212,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+lock_spares
 check_placement
 
 # Take the wires off every net with a pin in the room or on the edge, or
@@ -248,5 +251,6 @@ foreach name [dict keys $touched] {
 puts "b0: took the wires off $cleared nets"
 
 report_stage b0_outline 1
+report_spares b0_outline
 save_stage 1_outline
 write_def $build/1_outline.def

@@ -84,6 +84,7 @@ dict for {name length} $lengths {
 puts "b0: $rerouted of A0's [dict size $lengths] routed nets changed"
 
 report_stage b0_route 1 "extracted wires"
+report_spares b0_route
 report_corners b0_route
 report_clock_tree b0_route
 report_hold_buffers b0_route

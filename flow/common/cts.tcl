@@ -62,6 +62,9 @@ if {[info exists macro_clock_pins]} {
   }
 }
 
+# spare flops off the clock until the tree is built
+set spare_clocks [spare_clocks_off]
+
 # build the register tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
@@ -213,6 +216,7 @@ foreach round {1 2} {
 foreach leaf $leaves {
   set_dont_touch [sta::find_instance [[lindex $leaf 1] getName]]
 }
+spare_clocks_on $spare_clocks
 
 # Read the constraints again, now that the port budgets follow the tree
 set ::clock_tree_built 1

@@ -10,12 +10,14 @@ repair_design
 repair_timing -setup
 
 detailed_placement
+lock_spares
 improve_placement
 check_placement
 
 write_def $build/9_dplace.def
 write_verilog -remove_cells [list $tap_master] $build/9_dplace.v
 report_stage 9_dplace 1
+report_spares 9_dplace
 
 # Estimate the supply drop with the default activity, each macro at its
 # planned power and the grid fed along the straps, which are the supply pins

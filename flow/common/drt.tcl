@@ -51,6 +51,7 @@ foreach scene [sta::scenes] {
 }
 
 report_stage 13_drt 1 "extracted wires"
+report_spares 13_drt
 report_corners 13_drt
 report_clock_tree 13_drt
 report_hold_buffers 13_drt

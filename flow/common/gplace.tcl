@@ -7,6 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
+# spare groups among the placed logic, their flops then stitched with the rest
+insert_spares
+
 stitch_chains $build/8_gplace.chains
 
 # buffer tree of the scan enable, and other nets over their limits

@@ -43,3 +43,10 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Fill with plain fillers only. Decap cells added after routing can break
 # the spacing to the wires.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# spare cells: the tie cells of each group and the clock gates, which are
+# no registers
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_low_pin L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set clock_gate_master {^ICG}

@@ -8,6 +8,7 @@ source $flow/common/kit.tcl
 source $flow/common/landings.tcl
 source $flow/$level/settings.tcl
 source $flow/common/report.tcl
+source $flow/common/spares.tcl
 
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {

@@ -52,6 +52,37 @@ set scan_chains {clk {0 1}}
 set scan_exclude {}
 set scan_not_last {}
 
+# spare cells
+# Groups for metal-only changes, laid on a grid so that every register has
+# one within the reach (um, along the routes). The reach gives a change
+# about 30 ps of wire at SS each way. The grid takes each group's spread
+# once legal off the reach.
+set spare_prefix spare
+set spare_reach 30.0
+set spare_spread 3.0
+# groups that the grid gives, which the flow and the spare check hold it to
+set spare_groups 9
+# The mix follows the level's netlist, in LVT, which leaks least and
+# leaves the SLVT share as it was: a metal-only change can't swap flavour.
+# The select network has no adder, and its complex gates are OAI21 and
+# OAI22.
+set spare_mix {
+  INVx1_ASAP7_75t_L 2
+  INVx3_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  XOR2x2_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+}
+set spare_areas {{registers *}}
+set spare_flop_clocks {}
+
 # clock tree
 # Estimate clock wires on M5 rather than on the platform's average, which is
 # nearly three times as resistive

@@ -93,6 +93,39 @@ set scan_not_last {*_sync.stage1*}
 # channels.
 set crosstalk_repair 0
 
+# spare cells
+# Groups for metal-only changes, laid on a grid so that every register has
+# one within the reach (um, along the routes). The reach gives a change
+# about 30 ps of wire at SS each way. The grid takes each group's spread
+# once legal off the reach.
+set spare_prefix spare
+set spare_reach 30.0
+set spare_spread 3.0
+# groups that the grid gives, which the flow and the spare check hold it to
+set spare_groups 26
+# The mix follows the level's netlist, in LVT, which leaks least and
+# leaves the SLVT share as it was: a metal-only change can't swap flavour.
+set spare_mix {
+  INVx1_ASAP7_75t_L 2
+  INVx2_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  XOR2x2_ASAP7_75t_L 1
+  FAx1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+}
+# Groups in the loop filter and output staging strips and the control
+# column, whose regions hold them. The control column's groups give one
+# flop to each clock, because the APB bridge there runs on pclk.
+set spare_areas {{region loop_filter_*} {region output_stage_*} {region control}}
+set spare_flop_clocks {control {clk pclk}}
+
 # clock tree
 # Estimate clock wires on M7, which with M6 is all that the top may use over
 # the lanes
