@@ -456,9 +456,11 @@ signoff:
 	  tail -n 1 $(SIGNOFF_RUNS)/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff:$$config"
 	done
 
-	# own checks of what the command does not measure, on both revisions
+	# own checks of what the command does not measure, on both revisions,
+	# and the tables of spares for the next metal-only change
 	run_check own_checks_a0 $(MAKE) --no-print-directory own_checks_a0
 	run_check own_checks_b0 $(MAKE) --no-print-directory own_checks_b0
+	run_check spares_handoff $(MAKE) --no-print-directory spares_handoff
 
 	if [ -n "$$failed" ]; then
 	  echo "signoff: FAIL ($${failed# })"

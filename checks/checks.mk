@@ -17,7 +17,7 @@ OWN_HANDOFF_SDC_a0 ?= $(CURDIR)/build/handoff/A0/trb_top_func.sdc
 OWN_HANDOFF_SDC_b0 ?= $(CURDIR)/build/handoff/B0/trb_top_func.sdc
 OWN_PARTITION_RUNS ?= $(CURDIR)/build/signoff
 
-.PHONY: own_checks_a0 own_checks_b0 own_floorplan_b0
+.PHONY: own_checks_a0 own_checks_b0 own_floorplan_b0 spares spares_cases spares_case spares_handoff
 
 # Every check runs after a miss, and the target fails at the end naming
 # each one that missed. $(1) is the revision.
@@ -66,6 +66,11 @@ own_checks_a0:
 	    $(foreach corner,SS TT FF,$(CURDIR)/build/$$level/views/trb_$${level}_$(corner).lib)
 	done
 	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_a0) floorplan_placed
+	for level in lane distributor; do
+	  run_check spares_$$level $(MAKE) --no-print-directory LEVEL=$$level spares
+	done
+	run_check spares_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_a0) spares
+	run_check spares_cases $(MAKE) --no-print-directory spares_cases
 	$(call own_checks_end,a0)
 
 # B0's top alone, since it shares the partitions and the RTL with A0
@@ -73,9 +78,62 @@ own_checks_b0:
 	$(call own_checks_begin,b0)
 	$(call own_top_checks,b0)
 	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top own_floorplan_b0
+	run_check spares_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_b0) spares
 	$(call own_checks_end,b0)
 
 # B0's routed top against A0's, with the top's views
 own_floorplan_b0:
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py top $(OWN_TOP_b0)/final.def --revision B0 \
 	  --a0-def $(OWN_TOP_a0)/final.def --lef $(LEF_FILES)
+
+# Check the spare cells of one level's routed database and write their
+# table. B0 is checked with LEVEL=top BUILD_DIR=build/top_b0.
+SPARES_DB ?= $(BUILD_DIR)/final.odb
+SPARES_TABLE ?= $(REPORT_DIR)/spares.tsv
+spares:
+	mkdir -p $(dir $(SPARES_TABLE))
+	SPARES_DB=$(SPARES_DB) SPARES_TABLE=$(SPARES_TABLE) $(PNR) $(CURDIR)/checks/spares.tcl
+
+# Run the spare check's bad inputs on the routed lane. Each case exits 0
+# only when the check fails with the fault that the case made.
+SPARES_CASES = spares_floating_input spares_output_in_logic spares_group_removed
+spares_cases:
+	@failed=""
+	for case in $(SPARES_CASES); do
+	  echo "spares cases: $$case"
+	  $(MAKE) --no-print-directory LEVEL=lane BUILD_DIR=$(CURDIR)/build/lane SPARES_CASE=$$case spares_case || failed="$$failed $$case"
+	done
+	if [ -n "$$failed" ]; then
+	  echo "spares cases: FAIL, the check passed or missed the fault of$$failed"
+	  exit 1
+	fi
+	echo "spares cases: PASS, the check failed on every bad input"
+
+spares_case:
+	SPARES_DB=$(SPARES_DB) $(PNR) $(CURDIR)/tests/cases/$(SPARES_CASE).tcl
+
+# Copy each level's table of spares into the repository for the next
+# metal-only change, and only from a database that passes the check
+SPARES_HANDOFF_DIR ?= $(CURDIR)/handoff/spares
+SPARES_LEVELS = lane:lane:$(CURDIR)/build/lane distributor:distributor:$(CURDIR)/build/distributor \
+	top_A0:top:$(OWN_TOP_a0) top_B0:top:$(OWN_TOP_b0)
+spares_handoff:
+	@mkdir -p $(SPARES_HANDOFF_DIR)
+	failed=""
+	for entry in $(SPARES_LEVELS); do
+	  IFS=: read -r name level build <<< "$$entry"
+	  table=$(SPARES_HANDOFF_DIR)/$$name.tsv
+	  echo "spares handoff: $$name from $$build/final.odb"
+	  if $(MAKE) --no-print-directory LEVEL=$$level BUILD_DIR=$$build SPARES_DB=$$build/final.odb \
+	      SPARES_TABLE=$$table.new spares; then
+	    mv $$table.new $$table
+	  else
+	    rm -f $$table.new
+	    failed="$$failed $$name"
+	  fi
+	done
+	if [ -n "$$failed" ]; then
+	  echo "spares handoff: FAIL, no table for$$failed"
+	  exit 1
+	fi
+	echo "spares handoff: tables in $(SPARES_HANDOFF_DIR)"
