@@ -146,16 +146,48 @@ proc spare_place_group {cells x y} {
   }
 }
 
-# The clock port of a group's flops: the last entry of the clock list whose
-# area pattern matches, or the level's first clock
-proc spare_flop_clocks {area} {
-  set clocks [lrepeat [spare_flop_count] [lindex [dict keys $::scan_chains] 0]]
-  foreach {pattern list} $::spare_flop_clocks {
-    if {[string match $pattern $area]} {
-      set clocks $list
+# Registers of each clock port, as centres in um
+proc spare_clock_registers {} {
+  set registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [regexp $::clock_gate_master [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set root [clock_root $clock]
+    if {$root ne ""} {
+      set box [$inst getBBox]
+      dict lappend registers $root [list [spare_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [spare_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
-  return $clocks
+  return $registers
+}
+
+# Clock ports of a group's flops. They run on the level's first clock, but
+# the last flops go to each further clock whose registers lie within the
+# given distance of the group, one flop a clock.
+proc spare_flop_clocks {registers x y distance} {
+  set clocks [dict keys $::scan_chains]
+  set chosen [lrepeat [spare_flop_count] [lindex $clocks 0]]
+  set slot [expr {[llength $chosen] - 1}]
+  foreach clock [lrange $clocks 1 end] {
+    if {$slot < 1 || ![dict exists $registers $clock]} {
+      continue
+    }
+    foreach point [dict get $registers $clock] {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $distance} {
+        lset chosen $slot $clock
+        incr slot -1
+        break
+      }
+    }
+  }
+  return $chosen
 }
 
 proc spare_flop_count {} {
@@ -195,6 +227,7 @@ proc insert_spares {} {
   if {[llength $enables] == 0} {
     error "spares: no scan flop has a scan enable"
   }
+  set clock_registers [spare_clock_registers]
   set group_index 0
   set created {}
   set tie_nets {}
@@ -204,13 +237,13 @@ proc insert_spares {} {
     set height [expr {$y_high - $y_low}]
     lassign [spare_grid $width $height $reach] columns rows
     puts [format "spares: %s, %.1f x %.1f um, %d x %d groups" $area_name $width $height $columns $rows]
-    set flop_clocks [spare_flop_clocks [lindex $area_name 1]]
 
     for {set row 0} {$row < $rows} {incr row} {
       for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$x_low + ($column + 0.5) * $width / $columns}]
         set y [expr {$y_low + ($row + 0.5) * $height / $rows}]
         set group [format "%s_%02d" $::spare_prefix $group_index]
+        set flop_clocks [spare_flop_clocks $clock_registers $x $y $reach]
 
         # Take the scan enable from the nearest scan flop's net, because a
         # far branch or the port's own net would be slowed by the load.
@@ -390,15 +423,24 @@ proc spare_clocks_on {taken} {
     lassign $entry iterm root
     set root_name [$root getName]
     if {![dict exists $leaves $root_name]} {
+      # Leaf nets of the level's own registers, never one that reaches a
+      # macro or a partition, whose clock pins lead the registers on purpose
       set nets {}
       foreach tree [free_tree_nets $root] {
         set net [lindex $tree 0]
+        set leaf 0
         foreach load [$net getITerms] {
           set master [[$load getInst] getMaster]
-          if {[$load isInputSignal] && [$master isSequential] && ![regexp $::clock_gate_master [$master getName]]} {
-            lappend nets $net
+          if {[$master isBlock]} {
+            set leaf 0
             break
           }
+          if {[$load isInputSignal] && [$master isSequential] && ![regexp $::clock_gate_master [$master getName]]} {
+            set leaf 1
+          }
+        }
+        if {$leaf} {
+          lappend nets $net
         }
       }
       if {[llength $nets] == 0} {

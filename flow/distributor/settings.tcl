@@ -81,7 +81,6 @@ set spare_mix {
   SDFHx1_ASAP7_75t_L 2
 }
 set spare_areas {{registers *}}
-set spare_flop_clocks {}
 
 # clock tree
 # Estimate clock wires on M5 rather than on the platform's average, which is

@@ -75,7 +75,6 @@ set spare_mix {
 # The rotators, the ramp generator and the correlator share the area east
 # of the macro column, which the registers span
 set spare_areas {{registers *}}
-set spare_flop_clocks {}
 
 # clock tree
 # Estimate clock wires on M5, where the trunks go, rather than on the

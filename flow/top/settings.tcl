@@ -121,19 +121,20 @@ set spare_mix {
   SDFHx1_ASAP7_75t_L 2
 }
 # Groups in the loop filter and output staging strips and the control
-# column, whose regions hold them. The control column's groups give one
-# flop to each clock, because the APB bridge there runs on pclk.
+# column, whose regions hold them
 set spare_areas {{region loop_filter_*} {region output_stage_*} {region control}}
-set spare_flop_clocks {control {clk pclk}}
 
 # clock tree
 # Estimate clock wires on M7, which with M6 is all that the top may use over
 # the lanes
 set clock_wire_layer M7
-# Bound the skew of the top's own registers. Without a bound the builder
-# left 80 ps between them, and the loop filters' products missed setup by
-# 106 ps.
-set clock_max_skew 20
+# No skew on purpose, as in the partitions. With a bound of 20 ps the
+# builder still kept skew on purpose, and left the loop filters' product
+# registers up to 64 ps ahead of the error registers that launch into them,
+# so that the top missed its global route floor in two of four trials.
+# Without a bound it left 80 ps between them and the products missed setup
+# by 106 ps.
+set clock_max_skew 0
 # The builder balances each partition's clock pin against the insertion
 # delay of its view. The reports give how far each pin leads the registers.
 set partition_clock_pin clk
