@@ -408,6 +408,60 @@ proc check_spares {database table} {
     spare_fault leakage "the power report gives [dict size $read] of [llength $names] spares"
   }
 
+  # Compare each spare flop's clock at SS with the registers of its clock
+  # within the reach, when the caller has loaded parasitics
+  if {[info exists ::spare_timing] && $::spare_timing} {
+    puts "spares: clock arrivals of the spare flops at the slow corner"
+    set arrivals [dict create]
+    set spare_clocks [dict create]
+    foreach clock [all_clocks] {
+      foreach pin [register_clock_pins [get_name $clock]] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[string match "${prefix}_*" [$inst getName]]} {
+          dict lappend spare_clocks [$inst getName] [get_name $clock]
+          continue
+        }
+        set box [$inst getBBox]
+        dict lappend arrivals [get_name $clock] [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [clock_arrival $pin slow]]
+      }
+    }
+    set low 1e9
+    set high -1e9
+    foreach inst $spares {
+      if {![regexp $::scan_flop [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+      set clocks [expr {[dict exists $spare_clocks [$inst getName]] ? [dict get $spare_clocks [$inst getName]] : {}}]
+      if {[llength $clocks] != 1} {
+        spare_fault scan "[$inst getName]/CLK has [llength $clocks] clocks"
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set sum 0.0
+      set count 0
+      foreach entry [dict get $arrivals [lindex $clocks 0]] {
+        lassign $entry register_x register_y arrival
+        if {abs($register_x - $x) + abs($register_y - $y) <= $::spare_reach} {
+          set sum [expr {$sum + $arrival}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        spare_fault reach "[$inst getName] has no register of its clock within the reach"
+        continue
+      }
+      set offset [expr {[clock_arrival $pin slow] - $sum / $count}]
+      set low [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+    }
+    puts [format "spares: spare flop clocks from %+.1f to %+.1f ps against the mean of the registers within reach" \
+      $low $high]
+  }
+
   # Write the table, lower-left corners in um
   if {$table ne ""} {
     file mkdir [file dirname $table]
@@ -501,8 +555,17 @@ if {![info exists spares_procedures_only]} {
   }
   if {[catch {
     puts "spares: reading $database"
+    set ::clock_tree_built 1
     read_db $database
-    read_libraries
+    read_corners {slow}
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set parasitics [file rootname $database].spef
+    if {![file isfile $parasitics]} {
+      error "no parasitics $parasitics"
+    }
+    read_spef -corner slow $parasitics
+    set spare_timing 1
     set faults [check_spares [spare_source_name $database] $::env(SPARES_TABLE)]
   } message]} {
     puts "spares: FAIL, the check stopped: $message"
