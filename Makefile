@@ -112,7 +112,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence routed_equivalence routed_equivalence_run ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff small_picture spare_reach
+	flat_timing floorplan_placed signoff small_picture spare_reach spare_picture
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -373,6 +373,14 @@ SMALL_PICTURE ?= $(CURDIR)/runs/$(LEVEL)_routed_small.png
 small_picture: drt
 	QT_QPA_PLATFORM=offscreen PICTURE=$(SMALL_PICTURE) PICTURE_RESOLUTION=0.5 DEF_FILE=$(BUILD_DIR)/final.def \
 		openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/small_picture.log
+
+# routed spare cells alone, with the macros, as a picture
+SPARE_PICTURE ?= $(CURDIR)/runs/$(LEVEL)_spares.png
+spare_picture:
+	mkdir -p $(dir $(SPARE_PICTURE)) $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(SPARE_PICTURE) PICTURE_ONLY='spare_*' PICTURE_RESOLUTION=0.25 \
+		DEF_FILE=$(BUILD_DIR)/final.def openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 \
+		| tee $(LOG_DIR)/spare_picture.log
 
 # simulation of the sources that SIM_LIST names, with SIM_TOP as the bench
 simulate:

@@ -18,6 +18,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Keep only the macros and the cells whose names match, without their
+# wires, where a picture of those cells alone is asked for
+if {[info exists ::env(PICTURE_ONLY)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_ONLY) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 set resolution 0.15
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
