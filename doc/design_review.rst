@@ -6,6 +6,7 @@ Each finding below shows a failing case, and the plan was fixed before the speci
 A second reading of the plan and the requirements found two more cases (R2-1 and R2-2), which were settled in the specification and the reference model.
 One later change of the architecture (R3-1) came from a placement run and was checked the same way.
 The reshape of the outline to 2.2:1, with wider and shorter lanes and a taller distributor, was reviewed the same way before its layout (R4-1 to R4-8), from the requirements, the plan, the specification's limits and the new floorplan section.
+The spare cells of release 1.2 were reviewed the same way from the requirements and the specification's section on spare cells, after the first trial layouts (R5-1 to R5-5).
 The last column names the testbench run, the model check or the run record that covers each finding.
 
 .. list-table::
@@ -142,3 +143,28 @@ The last column names the testbench run, the model check or the run record that 
      - low
      - DR-8's fix is restated as west of B0's east tenth.
      - the floorplan check of pin spans
+   * - R5-1
+     - A spare flop joined to the nearest free-running leaf after the tree is built could land on a net that feeds a partition's or an SRAM's clock pin, which lead the registers on purpose, and would then be early against its neighbours and load that clock. Groups in strips whose registers are all gated are far from a free-running leaf.
+     - high
+     - The join takes only leaf nets of the level's own registers, never one that reaches a macro or a partition. The spares stay off the tree while it is built, against the review's proposal to build them in, because with the spares as sinks the top missed its global route floor in a trial. The spare check reports each spare flop's clock against the registers within its reach.
+     - the spare check (``make spares``) on every routed level; runs/spares.rst and the release 1.2 record
+   * - R5-2
+     - A spare flop is ungated and has no reset, so rewiring only D and its output does not make a bit that holds with its gated neighbours or resets with them; a datapath bit would shift when valid is low, and a status bit would hold X through reset.
+     - medium
+     - The integration notes give the hold mux (``OAI21x1`` and ``NAND2x1`` around ``QN``) and the reset term (``AND2x2`` with the active-low reset) to build from the group, and ask for the testbench and the four-state check on such a change.
+     - no change is made in this release; the next metal-only change is judged by the testbench and the four-state check
+   * - R5-3
+     - Every control column group at the top had a ``pclk`` flop, though the only ``pclk`` registers sit near the APB bridge, so most of them were out of reach of any ``pclk`` register and hung on clock branches up to 69 um long.
+     - low
+     - A group's second flop runs on ``pclk`` only where ``pclk`` registers lie within the reach of the group.
+     - the spare check, which fails on a spare flop with no register of its clock within the reach
+   * - R5-4
+     - Each low tie drives 30 inputs (28 in the distributor) and is dont_touch, so a fanout limit below 30 would fail every group.
+     - low
+     - None. The kit's libraries give the tie cells no capacitance or fanout limit and the constraints set none; the specification states the load.
+     - sign-off's electrical check at every level
+   * - R5-5
+     - The 77 ps of a round trip to a group assumes x1 drivers and a route as long as the distance.
+     - low
+     - The specification states both, and that synthesis and repair use no logic cell weaker than x1.
+     - ``make spare_reach``

@@ -300,6 +300,54 @@ Each stage of a chain inverts the data, because the kit's scan flop has only an 
 The shift budgets of 3.0 ns assume a tester that drives the scan inputs 2.5 ns after the clock edge and strobes the outputs 2.5 ns before the next one, each with 0.5 ns of skew.
 Each lane's four chains hold 769 flops, each of the distributor's two chains 809, the top's two ``clk`` chains 1,162 and 1,163, and its ``pclk`` chain 73, in both revisions.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both revisions carry spare cells at every level, so that a late change can be made in the metal layers alone.
+Each group holds tie cells, inverters, buffers, two-input gates, an AOI and an OAI gate, an XOR gate, a full adder (not in the distributor) and two scan flops, all LVT, as the specification's section on spare cells lists.
+Every register of a level has a group within 30 um of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Table
+   * - each lane
+     - 12
+     - a 2 x 6 grid over the logic east of the SRAM column
+     - ``handoff/spares/lane.tsv``
+   * - distributor
+     - 9
+     - a row along the strip
+     - ``handoff/spares/distributor.tsv``
+   * - top, A0
+     - 26
+     - two in each loop filter strip and each output staging strip, one in the corner east of the distributor, nine in the control column
+     - ``handoff/spares/top_A0.tsv``
+   * - top, B0
+     - 26
+     - as A0, with the control column's nine groups moved into the room east of lane 3
+     - ``handoff/spares/top_B0.tsv``
+
+Each table lists every spare with its cell, its group and the lower left corner of its place in um, written by the spare check from the routed database of the release.
+A lane's and the distributor's places are in the partition's own coordinates: add the partition's origin from the outline table to get the die's.
+The names begin with ``spare_`` followed by the group number, and each group's low tie drives the net ``spare_NN_low``.
+
+To use a spare in a metal-only change:
+
+1. Pick the group nearest the logic that you change, and cells of the kinds you need.
+2. Take each input that you use off ``spare_NN_low`` and put it on its new net. Take the output onto its new loads. The spares are dont_touch and locked, so lift dont_touch on the cells and nets that you rewire, and leave them locked.
+3. For a register bit, move the spare flop's D input off the low tie. Its output (``QN``, inverted) already drives the next scan input of its chain, so you add loads to that net and the chain stays whole. Scan patterns must be made again, because the bit is no longer constant.
+4. The spare flop runs on its level's ungated clock and has no reset. A bit that must hold while its neighbours' clock gate is off needs a hold mux in front of D (for example an ``OAI21x1`` and a ``NAND2x1`` around ``QN``), and a bit that must reset needs the reset in its D logic (an ``AND2x2`` with the active-low reset), so count those gates from the group too. Run such a change through the testbench with gaps in the valid strobes and through the four-state reset check.
+5. For a constant 1 use the group's ``spare_NN_tie_high``, whose output is open.
+6. Route only the changed nets, and check the result with the sign-off command's frozen check, keeping the base layers.
+
+A round trip from a register to a group and back costs about 77 ps at SS, about 9% of the period, with 30 um of wire each way and x1 drivers.
+A path with less slack than that needs a nearer group, or a change of the base layers.
+A spare flop's clock arrives later than that of the registers around it, by the amounts that the release's run record gives, so time the changed paths with the spare's own clock.
+
 Hand-off views
 --------------
 

@@ -667,6 +667,151 @@ The partitions, the loop filter and staging strips and every north, south and we
 The control logic moves into the east end of the loop filter and staging strips and the 7.88 um margin east of lane 3, and the east pins move with the boundary in the same order, on the same layer and at the same heights.
 The grid is built again on the new outline, so B0 has 29 M9 straps of each supply, and it keeps the bumps west of its edge: 32 feed points for VDD and 28 for VSS, since the VSS column at x = 329.0 falls outside.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a fault found after the base layers are made can be mended in metal alone.
+The layout flow inserts them after global placement, and the RTL does not name them.
+Each level's plan stands in its layout settings under "spare cells", and the project's spare check holds each routed database to it.
+
+Mix of a group
+~~~~~~~~~~~~~~
+
+The mix is taken from the cells that each level's synthesized netlist uses most, one or two of each kind, with the two buffers that repair uses most in the routed netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Lane and top
+     - Distributor
+     - Change it serves
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - ties every input of the group low, and gives a change a constant 0
+   * - ``TIEHIx1``
+     - 1
+     - 1
+     - gives a change a constant 1 (its output is open)
+   * - ``INVx1``, ``INVx2`` (lane, top) or ``INVx3`` (distributor)
+     - 2, 1
+     - 2, 1
+     - an inverted polarity, or the complement of a flop's output
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - 1, 1
+     - a buffer on a path that a change makes longer, or a load split off a net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 2, 2
+     - a gate in a control cone, such as an added enable or condition
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - 1, 1
+     - the same without an inversion
+   * - ``AOI21x1``, ``OAI21x1`` (lane, top) or ``OAI21x1``, ``OAI22x1`` (distributor)
+     - 1, 1
+     - 1, 1
+     - a select term or two conditions in one gate
+   * - ``XOR2x2``
+     - 1
+     - 1
+     - a polarity that a control bit chooses, or a compare bit
+   * - ``FAx1``
+     - 1
+     - none
+     - a sum or carry bit of the arithmetic (rotator products, correlator sums, loop filter)
+   * - ``SDFHx1``
+     - 2
+     - 2
+     - a register bit, such as a pipeline stage or a status bit
+
+A group holds 19 cells in the lane and at the top, and 18 in the distributor, which has no adder.
+Every spare is LVT.
+The SLVT share then stays as it was, LVT leaks less, and a flavour can't be changed later without the base layers anyway.
+A change on a path too tight for an LVT spare needs a base-layer change.
+
+Reach, grid and count
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register of a level has a group within 30 um of it along the routes (Manhattan distance to the centre of the group).
+At SS an LVT ``INVx1`` that drives 30 um of wire to one input adds 30.6 ps on M2 and M3, of which 3.9 ps is the wire's own RC, and 30.3 ps on M4 and M5 (``make spare_reach``).
+On the distributor's M5 and M6 it is 28.9 ps, and on the top's M6 and M7 26.6 ps.
+A change that takes a signal to a group and back adds two such wires and the spare itself: with a spare ``NAND2x1`` driving the second wire, about 77 ps at SS, or 9% of the 888.8 ps period.
+Synthesis and repair use no logic cell weaker than x1 (the ``xp`` sizes are left out, but for the top's hold cells), so an x1 driver is the weakest that a logic net can have.
+The figure holds for a route as long as the distance. A detour adds about 1 ps a micron.
+
+Each area is covered by the fewest groups whose grid cells keep every point within the reach of their centres, less 3 um for the spread of a group once its cells are legal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area that the grid covers
+     - Grid
+     - Groups
+     - Spare cells
+   * - lane
+     - the box of its registers, 65.8 x 113.3 um, over the rotators, the ramp generator and the correlator
+     - 2 x 6
+     - 12
+     - 228
+   * - distributor
+     - the box of its registers, 275.1 x 20.0 um, along the strip
+     - 9 x 1
+     - 9
+     - 162
+   * - top
+     - each loop filter strip (68.3 x 11.3 um), the corner east of the distributor (19.2 x 23.2 um), each output staging strip (68.3 x 7.6 um) and the control column (34.8 x 156.9 um)
+     - 2 x 1 in each strip, 1 in the corner, 1 x 9 in the column
+     - 26
+     - 494
+
+The block holds 83 groups and 1,568 spare cells, four lanes included.
+The spares take 0.35% of the lane's core, 0.34% of the distributor's and 0.11% of the top's.
+The outlines and the top's floorplan are those of release 1.1, and the placed utilization that the floorplan check reads includes the spares.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare gate is tied low by the group's own ``TIELOx1``, so every output is static, and every output but the low tie's is open.
+Each spare flop has its D input on the same low tie.
+Its clock, scan enable, scan input and output are wired as those of the other flops, so that a change rewires only D and the output, and the chain stays whole.
+
+- The flops are stitched into the chains of their clock by placement, like every other flop, and their output drives the next scan input.
+  A change takes the flop's output (``QN``, which is inverted) as an extra load, and the chain is unchanged.
+- The scan enable comes from the net of the nearest scan flop, a branch of the enable's buffer tree.
+- The clock is taken off while the tree is built, so that the spares do not steer the builder, and is then joined to the nearest leaf net of the clock's free-running tree, outside every clock gate.
+  Only leaf nets of the level's own registers are used, never one that reaches an SRAM or a partition, whose clock pins lead the registers on purpose.
+  Every spare flop therefore sees the ungated clock, a little later than the registers around it, because its leaf can be some way off where those registers sit behind clock gates.
+- The flops run on ``clk``, but a group's second flop runs on ``pclk`` where registers of ``pclk`` lie within the reach of the group, which at the top is near the APB bridge.
+
+This costs a few things.
+Each spare flop is a clock sink: 24 in a lane, 18 in the distributor and 52 at the top.
+Each lane chain is 6 flops longer and each distributor chain 9, and the top's chains take the top's spare flops of their clock.
+The chain links through spares get hold cells like any other.
+The figures of release 1.2, with the clock arrivals of the spare flops against their neighbours, are in its run record.
+
+A spare gate's inputs hold their outputs static without a limit being broken: the kit's libraries give the tie cells no capacitance or fanout limit, the constraints set none, and each low tie drives 30 inputs in a lane or top group (28 in the distributor), about 21 to 29 fF at SS.
+
+Placement
+~~~~~~~~~
+
+Groups are made after global placement under the name prefix ``spare_`` (``spare_NN_CELL_k``, the ties ``spare_NN_tie_low`` and ``spare_NN_tie_high``, the low net ``spare_NN_low``).
+A group's cells are laid in three rows about its grid point, at the top inside the placement region of that point, and the detailed placer moves them onto free sites nearby.
+They are then locked, so that later legalization leaves them in their groups.
+The gates, the ties and the low nets are dont_touch, so repair neither resizes nor buffers them.
+The flops are not, because the tree builder, the scan enable's buffer tree and hold repair on the chains all rewire flop pins, and the builder stops on a flop that may not be touched.
+The spare check confirms on every routed database that each flop is still of its planned master.
+
+Revision B0
+~~~~~~~~~~~
+
+The nine control column groups (``spare_17`` to ``spare_25``) lie in A0's east tenth.
+B0's outline step moves them with the control logic into the room east of lane 3, at their own heights, and legalizes and locks them again.
+Their connections are unchanged, since the moved cells keep every net.
+
 Port budgets
 ------------
 

@@ -569,3 +569,69 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - as above
      - drc_review.rst
+   * - trial before c514320
+     - top
+     - global route with spares, their scan enable on the port's net; stopped
+     - -68.6
+     - not counted
+     - -24.8 at global route
+     - not counted
+     - 0
+     - not routed
+     - 54,876.9 die
+     - spares.rst
+   * - trial before c514320
+     - top
+     - detailed route with spares, scan enable from the nearest flop, spare flops in the tree
+     - +28.8 (flow)
+     - 0
+     - +5.0 (FF, flow)
+     - 2,381
+     - 0
+     - 0
+     - 54,876.9 die
+     - spares.rst
+   * - trial before c514320
+     - top
+     - global route on lanes rebuilt with that enable, spare flops in the tree; stopped
+     - -80.0
+     - not counted
+     - -9.4 at global route
+     - not counted
+     - 0
+     - not routed
+     - 54,876.9 die
+     - spares.rst
+   * - trial on c514320
+     - top
+     - detailed route, spare flops off the tree while it is built
+     - +10.7 (flow)
+     - 0
+     - +5.3 (FF, flow)
+     - 3,558
+     - 0
+     - 0
+     - 54,876.9 die
+     - spares.rst
+   * - trial before 4a5a02b
+     - top
+     - global route with the pclk rule, tree bound of 20 ps; stopped
+     - -74.0
+     - not counted
+     - -16.9 at global route
+     - not counted
+     - 1
+     - not routed
+     - 54,876.9 die
+     - spares.rst
+   * - trial before 4a5a02b
+     - top
+     - detailed route, no skew on purpose in the tree
+     - +32.8 (flow)
+     - 0
+     - +5.0 (FF, flow)
+     - 2,674
+     - 0
+     - 0
+     - 54,876.9 die
+     - spares.rst
