@@ -298,7 +298,7 @@ In functional mode ``test_mode`` and ``scan_en`` must be low, since the block is
 The block has 21 chains at its east-edge ports, 20 on ``clk`` and bit 20 on ``pclk``, assigned to levels as the interface document's chain table gives.
 Each stage of a chain inverts the data, because the kit's scan flop has only an inverted output.
 The shift budgets of 3.0 ns assume a tester that drives the scan inputs 2.5 ns after the clock edge and strobes the outputs 2.5 ns before the next one, each with 0.5 ns of skew.
-Each lane's four chains hold 769 flops, each of the distributor's two chains 809, the top's two ``clk`` chains 1,162 and 1,163, and its ``pclk`` chain 73, in both revisions.
+Each lane's four chains hold 775 flops, each of the distributor's two chains 818, the top's two ``clk`` chains 1,185 each, and its ``pclk`` chain 80, in both revisions, the spare flops included.
 
 Spare cells and metal-only changes
 ----------------------------------

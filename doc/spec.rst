@@ -728,8 +728,7 @@ The mix is taken from the cells that each level's synthesized netlist uses most,
      - a register bit, such as a pipeline stage or a status bit
 
 A group holds 19 cells in the lane and at the top, and 18 in the distributor, which has no adder.
-Every spare is LVT.
-The SLVT share then stays as it was, LVT leaks less, and a flavour can't be changed later without the base layers anyway.
+Every spare is LVT, so the spares add no SLVT cell and leak less than SLVT ones would, and a flavour can't be changed later without the base layers anyway.
 A change on a path too tight for an LVT spare needs a base-layer change.
 
 Reach, grid and count
@@ -793,7 +792,7 @@ Each lane chain is 6 flops longer and each distributor chain 9, and the top's ch
 The chain links through spares get hold cells like any other.
 The figures of release 1.2, with the clock arrivals of the spare flops against their neighbours, are in its run record.
 
-A spare gate's inputs hold their outputs static without a limit being broken: the kit's libraries give the tie cells no capacitance or fanout limit, the constraints set none, and each low tie drives 30 inputs in a lane or top group (28 in the distributor), about 21 to 29 fF at SS.
+A spare gate's inputs hold their outputs static without a limit being broken: the kit's libraries give the tie cells no capacitance or fanout limit, the constraints set none, and each low tie drives 30 inputs in a lane or top group (28 in the distributor), about 21 to 29 fF at SS in the lane.
 
 Placement
 ~~~~~~~~~
@@ -802,7 +801,7 @@ Groups are made after global placement under the name prefix ``spare_`` (``spare
 A group's cells are laid in three rows about its grid point, at the top inside the placement region of that point, and the detailed placer moves them onto free sites nearby.
 They are then locked, so that later legalization leaves them in their groups.
 The gates, the ties and the low nets are dont_touch, so repair neither resizes nor buffers them.
-The flops are not, because the tree builder, the scan enable's buffer tree and hold repair on the chains all rewire flop pins, and the builder stops on a flop that may not be touched.
+The flops are not, because the tree builder, the scan enable's buffer tree and hold repair on the chains all rewire flop pins, and the sign-off command's notes on closing say that the tree builder stops on a flop that may not be touched.
 The spare check confirms on every routed database that each flop is still of its planned master.
 
 Revision B0

@@ -635,3 +635,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 54,876.9 die
      - spares.rst
+   * - 6213a0b
+     - lane
+     - clean make signoff with spares, SIGNOFF PASS, release PASS
+     - +24.1
+     - 0
+     - +6.3 (FF)
+     - 1,215
+     - 0
+     - 0
+     - 7,850.8 die, 53.3% placed, 55.8% routed
+     - release_1_2.rst
+   * - 6213a0b
+     - distributor
+     - clean make signoff with spares, SIGNOFF PASS, release PASS
+     - +76.1
+     - 0
+     - +7.3 (FF)
+     - 2,012
+     - 0
+     - 0
+     - 5,700.0 die, 50.0% placed, 56.8% routed
+     - release_1_2.rst
+   * - 6213a0b
+     - top
+     - clean make signoff with spares, SIGNOFF PASS, release PASS
+     - +43.7
+     - 0
+     - +3.7 (FF)
+     - 2,674
+     - 0
+     - 0
+     - 54,876.9 die, 72.7% routed
+     - release_1_2.rst, spares.rst
+   * - 6213a0b
+     - top B0
+     - clean make signoff with spares, SIGNOFF PASS, release PASS
+     - +43.8
+     - 0
+     - +1.9 (FF)
+     - 2,702
+     - 0
+     - 0
+     - 49,385.8 die, 80.7% routed
+     - release_1_2.rst

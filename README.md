@@ -9,9 +9,32 @@ The block comes in two revisions: A0, and B0, which gives the east tenth of A0's
 |---|---|
 | ![Routed top of revision A0: four lanes above the distributor strip, the control column on the east](runs/top_routed_small.png) | ![Routed top of revision B0: the control logic east of lane 3](runs/top_b0_routed_small.png) |
 
+## Release 1.2
+
+Release 1.2 is the current release, made from one clean `make signoff` at commit 6213a0b in an empty build folder (runs/release_1_2.rst): the lane, the distributor, the top (A0) and B0 all give SIGNOFF PASS, every own check passes on both revisions, and `signoff run --release` passes on all four configurations of that build.
+It is the base for metal-only changes: every level of both revisions carries spare cells, and its routed databases are the start of the next change's frozen check.
+It contains what release 1.1 contains, with these changes:
+
+- Every level carries groups of spare cells, LVT, each with tie cells, inverters, buffers, two-input gates, an AOI and an OAI gate, an XOR gate, a full adder (not in the distributor) and two scan flops, so that every register has a group within 30 um (the specification's section on spare cells; runs/spares.rst). The flow inserts them after global placement, and the RTL is unchanged.
+- The spare flops are in the scan chains, and join the ungated clock after the tree is built, so they don't steer the tree builder.
+- The top's clock tree is built without skew on purpose, as the partitions' always were, because with a bound of 20 ps the loop filters' product registers came out early and the top missed its global route floor in two of four trials (runs/spares.rst).
+- `make signoff` runs the spare check (`checks/spares.tcl`) on every level of both revisions, with three bad inputs that must fail it, and writes the tables of spares into `handoff/spares/`. The integration notes (`doc/integration.rst`) say how a metal-only change uses them.
+
+The hand-off views of both revisions carry the spares, and the pin tables in `handoff/` are unchanged.
+
+| Spares | Lane (each of 4) | Distributor | Top A0 | Top B0 |
+|---|---|---|---|---|
+| groups, cells | 12, 228 | 9, 162 | 26, 494 | 26, 494 |
+| area, share of the core | 27.12 um2, 0.35% | 18.90 um2, 0.34% | 58.76 um2, 0.11% | 58.76 um2, 0.12% |
+| farthest register from a group (reach 30 um) | 25.7 um | 25.1 um | 24.8 um | 21.6 um |
+| leakage at SS | 2.40 uW | 1.69 uW | 5.20 uW | 5.20 uW |
+| spare flops and their clock against nearby registers | 24, -1.5 to +16.1 ps | 18, +0.6 to +3.1 ps | 45 on clk, 7 on pclk, -2.5 to +37.4 ps | as A0, -2.5 to +37.7 ps |
+
+The block holds 83 groups and 1,568 spare cells in all; the tables are in `handoff/spares/`, and runs/lane_spares.png, runs/top_spares.png and their kin show where the groups are.
+
 ## Release 1.1
 
-Release 1.1 is the current release, made from one clean `make signoff` at commit d174376 in an empty build folder (runs/release_1_1.rst): the lane, the distributor, the top (A0) and B0 all give SIGNOFF PASS, every own check passes on both revisions, and `signoff run --release` passes on all four configurations of that build.
+Release 1.1 was made from one clean `make signoff` at commit d174376 in an empty build folder (runs/release_1_1.rst): the lane, the distributor, the top (A0) and B0 all give SIGNOFF PASS, every own check passes on both revisions, and `signoff run --release` passes on all four configurations of that build.
 It contains what release 1.0 contains, with these changes:
 
 - The partitions' supply pins are the pieces of their straps where the top's straps land: for a lane, the M5 pieces under the top's M6 straps; for the distributor, the M6 pieces under the top's M7 straps. One setting gives both the top's straps and the pins (runs/landings.rst). Release 1.0's 'tool:' rows had described the drop check wrongly; with the new pins the top's drop check passes and the rows are gone.
@@ -40,35 +63,37 @@ Its record is runs/release.rst: the lane and the distributor signed off, and the
 
 ## Status
 
-Figures from release 1.1's clean run at commit d174376 (runs/release_1_1.rst); a second clean `make signoff` at commit 5398d12, which changed no layout input, repeated every one of them.
+Figures from release 1.2's clean run at commit 6213a0b (runs/release_1_2.rst).
 
 | Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | A0 | B0 |
 |---|---|---|
 | sign-off | SIGNOFF PASS for lane, distributor and top; `--release` passes on each | SIGNOFF PASS for top_b0; `--release` passes |
-| core clock 1.125 GHz, setup uncertainty 27 ps | setup slack at SS: lane +30.3 ps, distributor +74.9 ps, top +22.0 ps | top +22.0 ps (partitions as A0) |
-| hold uncertainty 8 ps, at FF | lane +5.7 ps, distributor +7.4 ps, top +1.9 ps | top +1.6 ps |
-| flat timing across the hierarchy | setup +22.0 ps at SS, hold +2.5 ps at FF | setup +22.0 ps, hold +0.8 ps |
+| core clock 1.125 GHz, setup uncertainty 27 ps | setup slack at SS: lane +24.1 ps, distributor +76.1 ps, top +43.7 ps | top +43.8 ps (partitions as A0) |
+| hold uncertainty 8 ps, at FF | lane +6.3 ps, distributor +7.3 ps, top +3.7 ps | top +1.9 ps |
+| flat timing across the hierarchy | setup +23.7 ps at SS, hold +3.4 ps at FF | setup +23.7 ps, hold +1.3 ps |
 | APB 100 MHz, uncertainty 0.3 ns, input 4.0 ns, output 4.5 ns | met | met |
 | FFT input delay 580 ps, lane output delay 400 ps | met | met |
 | scan shift mode at 100 MHz | met, every chain flushed | met, every chain flushed |
 | throughput 32 bins a cycle | 32.0 | same logic |
 | timing loop at most 18 cycles | 12 | same logic |
-| SLVT at most 28% of cells | lane 18.8%, distributor 2.0%, top 8.2% | top 8.1% |
-| utilization: lane 53%, distributor 50% (placed) | lane 52.9%, distributor 49.7% (55.7% and 56.4% routed) | partitions as A0 |
-| plain top channels at most 12 um | largest plain square 10.50 um | 9.75 um |
+| SLVT at most 28% of cells | lane 18.1%, distributor 4.6%, top 14.9% | top 14.9% |
+| utilization: lane 53%, distributor 50% (placed, spares counted) | lane 53.3%, distributor 50.0% (55.8% and 56.8% routed) | partitions as A0 |
+| plain top channels at most 12 um | largest plain square 11.50 um | 9.75 um |
 | outline about 2.2:1, pins clear of the east tenth | 2.215:1; north and south pins west of x = 281 | 0.9 of A0's width and A0's height; no north, south or west pin moved |
 | frozen outlines: lane 7,950, distributor 5,750, top 56,000 um2 | 7,850.8, 5,700.0, 54,876.9 | 49,385.8 (at most 0.9 of A0) |
 | layers: lane M5, distributor M6, top M7, M8/M9 power | met | met |
-| static drop at most 3% (top 2.0%, partitions 1.0%), 2 mW per buffer macro | lane 0.42%, distributor 0.18%; top 0.94% VDD, 1.05% VSS | top 0.94% VDD, 1.05% VSS |
-| power of the workload | lane 35.77 mW (11.14 mW without its macros), distributor 8.58 mW, top 86.09 mW | top 86.09 mW |
-| DRC, LVS, equivalence | pass at every level; each level's routed netlist proven equal to the RTL (runs/routed_equivalence.rst) | pass; B0's netlist proven equal to A0's and to the RTL |
+| static drop at most 3% (top 2.0%, partitions 1.0%), 2 mW per buffer macro | lane 0.42%, distributor 0.19%; top 1.01% VDD, 1.10% VSS | top 1.01% VDD, 1.10% VSS |
+| power of the workload | lane 35.71 mW (10.98 mW without its macros), distributor 8.56 mW, top 86.17 mW | top 86.15 mW |
+| DRC, LVS, equivalence | pass at every level; each level's routed netlist proven equal to the RTL | pass; B0's netlist proven equal to A0's and to the RTL |
 | coverage 90% of lines and branches | lane 99.8% / 99.7%, distributor 100% / 100%, top 99.8% / 99.5% | as A0 |
 | mutants | lane 100% (control 85%), distributor 100% (95%), top 93.3% (85%); survivors in tb/README.rst | as A0 |
-| hold cells | lane 1,153, distributor 2,044, top 2,940 | top 3,016 |
+| hold cells | lane 1,215, distributor 2,012, top 2,674 | top 2,702 |
+| spare cells, every register within 30 um of a group | lane 12 groups, distributor 9, top 26; 0.35%, 0.34% and 0.11% of the cores; 2.40, 1.69 and 5.20 uW of leakage at SS | top 26 groups, 0.12% |
 
 Timing and power through the SRAM macros rest on their typical-only model with a 10% derate and are estimates.
-Hold at the top is met with less than 2 ps on APB inputs into the bridge, in sign-off and flat, beyond the APB clock's 300 ps of uncertainty. On the core clock the least hold at the top is +4.3 ps (A0) and +4.1 ps (B0) in sign-off and +4.4 and +4.1 ps flat, beyond its 8 ps, in the repeated run at commit 5398d12 (runs/release_1_1.rst).
-Sign-off's comparison of netlist and RTL rests 779 compare points of the lane's rotators and 272 of the top's loop filters on random cycles; the project's equivalence proof of each routed netlist, which `make signoff` runs since commit 5398d12, covers them.
+Hold at the top is met with less than 4 ps on `pclk` paths into and inside the APB bridge, in sign-off and flat, beyond the APB clock's 300 ps of uncertainty; on the core clock the least hold at the top is +5.2 ps (A0) and +3.2 ps (B0) in sign-off, beyond its 8 ps.
+Sign-off's DRC checks a sample of each die's windows (in this run 36 of the lane's 84, 36 of the distributor's 84, 112 of A0's 560 and 103 of B0's 512); the rest are unchecked by the deck in this run.
+Sign-off's comparison of netlist and RTL rests 778 compare points of the lane's rotators and 272 of the top's loop filters on random cycles; the project's equivalence proof of each routed netlist covers them.
 
 ## Layout of the repository
 
@@ -82,9 +107,9 @@ Sign-off's comparison of netlist and RTL rests 779 compare points of the lane's 
 | `flow/` | the layout's Tcl stages and Python floorplan and pin scripts, by level, and the hand-off views |
 | `eco/` | revision B0, the outline-shrink ECO on A0's routed top |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing, SLVT and clocks, timing views by corner |
+| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing, SLVT and clocks, timing views by corner, spare cells |
 | `signoff/` | the sign-off configurations of lane, distributor, top and top_b0, the specification's limits and the open items |
-| `handoff/` | the generated pin tables of both revisions |
+| `handoff/` | the generated pin tables of both revisions and the tables of spare cells (`handoff/spares/`) |
 | `runs/` | the runs table, run records, report excerpts and layout pictures |
 
 ## Use
@@ -97,9 +122,10 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 | `make LEVEL=lane drt gds views` | one level to a routed database, GDS and views; `LEVEL` is `lane`, `distributor` or `top` |
 | `make b0` | revision B0 from A0's routed top, in `build/top_b0`; `make b0_equivalence` proves it against A0 |
 | `make handoff_top` | the hand-off views of both revisions into `build/handoff` |
-| `make signoff` | every level and B0 from a clean checkout to GDS, the equivalence proofs of the routed netlists, the hand-off views, the sign-off command on every configuration, and the project's own checks on both revisions |
+| `make signoff` | every level and B0 from a clean checkout to GDS, the equivalence proofs of the routed netlists, the hand-off views, the sign-off command on every configuration, the project's own checks on both revisions, and the tables of spares in `handoff/spares/` |
 | `make model` | the reference model's self-checks |
+| `make LEVEL=lane spares`, `make spares_cases` | the spare check on one level's routed database, and its three bad inputs |
 
 A stage is redone when the content of its inputs changes.
 Builds go to `build/`, which `make signoff` creates when a fresh checkout has none.
-A whole `make signoff` wrote 11 GB there and ran for 44 minutes with `SIGNOFF_ARGS="-j 12"` in release 1.1's run (runs/release_1_1.rst), so before it, point `build/` at a disk with room to spare, for example `ln -s /path/on/a/large/disk build`, and keep the link out of the repository.
+A whole `make signoff` wrote 11 GB there and ran for 50 minutes with `SIGNOFF_ARGS="-j 12 --record"` in release 1.2's run (runs/release_1_2.rst), so before it, point `build/` at a disk with room to spare, for example `ln -s /path/on/a/large/disk build`, and keep the link out of the repository.
