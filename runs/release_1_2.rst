@@ -85,6 +85,7 @@ The reach is 30 um, and the clock figures are arrivals at SS against the mean of
 The top's latest spare flops are those of the output staging strips, whose own registers all sit behind clock gates, so their free-running leaves are farther off.
 At the top 45 spare flops run on ``clk`` and 7 on ``pclk``, in the groups near the APB bridge.
 The tables are in handoff/spares/, written by the check from this run's databases.
+runs/lane_spares.png, distributor_spares.png, top_spares.png and top_b0_spares.png show the groups alone with the macros (``make spare_picture``), and the routed pictures of every level (runs/\*_routed.png) are drawn from the same routed DEF files, which the earlier run of this commit wrote byte for byte the same.
 
 Chains, hold cells and power
 ----------------------------
