@@ -325,10 +325,10 @@ An access to an address that is not listed completes with ``apb_pslverr`` high, 
      - Function
    * - 0x00
      - ``ID``
-     - 31:16 = 0x5452, 15:8 = 0x01, 7:0 = ``SELECT_REACH``
+     - 31:16 = 0x5452, 15:8 = 0x02, 7:0 = ``SELECT_REACH``
      - RO
      - 
-     - identification
+     - identification; bits 15:8 are the register map's version, 0x02 from release 1.3 on (0x01 had no ``LOST``)
    * - 0x04
      - ``CTRL``
      - 0 ``COMMIT``
@@ -337,10 +337,10 @@ An access to an address that is not listed completes with ``apb_pslverr`` high, 
      - writing 1 copies every staging grid and window register into the committed registers
    * - 0x08
      - ``STATUS``
-     - 3:0 ``LOCKED`` (bit n for lane n)
-     - RO
+     - 3:0 ``LOCKED`` (bit n for lane n), 7:4 ``LOST`` (bit 4+n for lane n)
+     - 3:0 RO, 7:4 W1C
      - 0
-     - lock detector state
+     - lock detector state, and a sticky flag of each loss of lock
    * - 0x0C
      - ``FRAME_ERR``
      - 4n ``CUT``, 4n+1 ``LONG``, 4n+2 ``EARLY`` for lane n
@@ -418,6 +418,16 @@ Requests that meet
      - takes effect at the next frame that starts while no frame is open; a frame that starts during the commit's APB transfer takes the whole old or the whole new state
    * - read of ``STATUS`` or ``ERROR_n`` in the cycle that the filter updates it
      - the order is free: the old or the new value
+   * - write of ``STATUS`` with 1 in bit 4+n at the core edge that sets ``LOST`` n
+     - ``LOST`` n is set after that edge
+   * - write of ``LOOP_n`` with ``ENABLE`` = 0 while an error that ends the lock of lane n is in the filter pipeline
+     - the order is free: ``LOST`` n sets if the write takes effect at the edge that clears the lock count or later, and stays 0 if it takes effect earlier (the specification's section on the loss-of-lock flag gives the edges)
+   * - write of ``LOCK_THRESH`` while an error of lane n is in the filter pipeline
+     - the order is free: the error is compared with the old threshold if the write takes effect at the edge that updates the lock count or later, with the new one otherwise, and ``LOST`` n follows that comparison
+   * - read of ``STATUS`` at the core edge that sets ``LOST`` n
+     - the read returns ``LOST`` n as it was before that edge (0), and ``LOCKED`` n = 0, which fell one edge earlier; the next read returns ``LOST`` n = 1
+   * - ``rst_n`` low at the edge that clears the lock count or at the edge that would set ``LOST`` n
+     - the reset wins: ``LOST`` n is 0 after the reset
    * - APB transfer cut by ``presetn``
      - abandoned; a write may or may not have taken effect, a read has no effect
    * - APB transfer cut by ``rst_n``

@@ -467,6 +467,38 @@ Staging registers (grid map and windows) take effect only on a commit.
 Gains, loop enables and the lock threshold take effect at the next error.
 Frame error flags are sticky, set by the lanes and cleared by writing 1.
 A flag that is set in the same cycle as its clear stays set.
+``STATUS.LOST`` follows the same rule, as the next section describes.
+
+Loss-of-lock flag
+-----------------
+
+``STATUS.LOCKED`` is a level, and software reads it by polling over APB.
+A loss of lock that ends before the next poll is never seen, so a receiver that slips and relocks between two polls looks healthy.
+Release 1.3 therefore adds a sticky flag for each lane, ``STATUS.LOST`` (bit 4+n for lane n), and raises ``ID`` bits 15:8 from 0x01 to 0x02 so that software can tell the two register maps apart.
+
+``LOST`` n sets when the lock detector of lane n leaves the locked state because an error exceeded ``LOCK_THRESH`` while the loop was enabled.
+The loss is the edge at which the lock count is cleared by an error with \|e\| > ``LOCK_THRESH`` while the count is 8 or more.
+The loss is registered once beside the lock detector, and ``LOST`` n sets one edge after it.
+In the loop filter's table the lane raises ``ted_valid`` at edge 1, the error is captured at edge 2, edge 3 clears the count and drops ``LOCKED`` n, and edge 4 sets ``LOST`` n.
+The loop must be enabled before edges 2 and 3, as for any error that the lock detector counts, and a later disable does not stop the flag.
+
+The flag does not set in these cases:
+
+- the loop is disabled (``LOOP_n.ENABLE`` written 0), which clears the count without an error,
+- the core reset, which clears the count and the flag,
+- an error above the threshold while the count is below 8, since the lane was not locked.
+
+A write of ``STATUS`` with 1 in bit 4+n clears ``LOST`` n, and a 0 leaves it.
+A set and a clear at the same edge leave the flag set, as in ``FRAME_ERR``.
+Bits 3:0 ignore writes, and a write of ``STATUS`` completes normally.
+The core reset clears every ``LOST`` bit, and ``presetn`` alone leaves them as they are, because the flags live in the core domain.
+
+The change is made in metal alone on release 1.2, from the spare cells that release 1.2 placed at the top (Spare cells).
+The RTL is written so that it maps onto two spare ``SDFHx1`` and a few spare gates for each lane.
+The four ``LOST`` registers and the four loss registers are therefore plain registers on the free-running ``clk`` with a synchronous clear from the core reset, because a spare flop has no reset pin and sits outside every clock gate.
+The core reset keeps ``clk`` running for at least 16 cycles (Minimum lengths), so the flags are 0 long before the reset ends.
+Each loss register sits in its lane's loop filter strip and takes the lock count's top bit before and after the edge, the loop enable and the core reset, so that the compare that ends the lock is not lengthened.
+A full cycle is then left for the wire to the register file at the east edge, which is up to 300 um long.
 
 APB and the clock crossing
 --------------------------
@@ -482,7 +514,7 @@ Address, write data, read data and the error bit are held stable by their sender
 
 An access takes 4 to 6 ``pclk`` cycles in its access phase.
 ``apb_pslverr`` is high for an unmapped address, for a write of an invalid window, and while the core is in reset.
-Writes to read-only registers are ignored and complete normally.
+Writes to read-only registers and read-only bits are ignored and complete normally.
 
 Resets
 ------
