@@ -137,3 +137,29 @@ spares_handoff:
 	  exit 1
 	fi
 	echo "spares handoff: tables in $(SPARES_HANDOFF_DIR)"
+
+# Compare every mask of a changed routed top with the released one, for
+# example MASKS_BASE=build/top/final.gds MASKS_NEW=<changed GDS>
+# MASKS_ALLOW=M1,V1,M2,V2,M3 MASKS_OUT=build/checks/masks.txt. The allow
+# list names the masks that the change may touch.
+MASKS_BASE ?=
+MASKS_NEW ?=
+MASKS_ALLOW ?=
+MASKS_OUT ?=
+MASKS_TOP ?= trb_top
+MASKS_CASES_WORK ?= $(CURDIR)/build/checks/masks_cases
+masks_needed = $(foreach name,$(1),$(if $($(name)),,$(error $@: $(name) is not set)))
+
+.PHONY: masks masks_cases
+
+masks:
+	$(call masks_needed,MASKS_BASE MASKS_NEW MASKS_ALLOW MASKS_OUT)
+	$(LAYOUT_PYTHON) checks/masks.py --base $(MASKS_BASE) --new $(MASKS_NEW) --top $(MASKS_TOP) \
+	  --allow $(MASKS_ALLOW) --out $(MASKS_OUT)
+
+# Move one shape on a kept metal of MASKS_NEW. The case exits 0 only when
+# the mask check passes the unmodified pair and fails on the moved copy.
+masks_cases:
+	$(call masks_needed,MASKS_NEW MASKS_ALLOW)
+	$(LAYOUT_PYTHON) tests/cases/masks_shape_moved.py --gds $(MASKS_NEW) --top $(MASKS_TOP) \
+	  --allow $(MASKS_ALLOW) --work $(MASKS_CASES_WORK)
