@@ -9,7 +9,10 @@ OWN_CONFIG_a0 ?= signoff/top.toml
 OWN_CONFIG_b0 ?= signoff/top_b0.toml
 OWN_RUN_a0 ?= $(CURDIR)/build/signoff/top
 OWN_RUN_b0 ?= $(CURDIR)/build/signoff/top_b0
-OWN_CHAINS_a0 ?= $(OWN_TOP_a0)/8_gplace.chains
+# The metal-only patch moves no cell, so the placement, its floorplan and its
+# chains are release 1.2's
+OWN_PLACED_a0 ?= $(BASE_BUILD)/top
+OWN_CHAINS_a0 ?= $(OWN_PLACED_a0)/8_gplace.chains
 OWN_CHAINS_b0 ?= $(OWN_CHAINS_a0)
 OWN_CHECKS_a0 ?= $(CURDIR)/build/checks
 OWN_CHECKS_b0 ?= $(CURDIR)/build/checks_b0
@@ -65,7 +68,7 @@ own_checks_a0:
 	  run_check view_corners_$$level $(PYTHON) checks/view_corners.py \
 	    $(foreach corner,SS TT FF,$(CURDIR)/build/$$level/views/trb_$${level}_$(corner).lib)
 	done
-	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_a0) floorplan_placed
+	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_PLACED_a0) floorplan_placed
 	for level in lane distributor; do
 	  run_check spares_$$level $(MAKE) --no-print-directory LEVEL=$$level spares
 	done
@@ -90,9 +93,12 @@ own_floorplan_b0:
 # table. B0 is checked with LEVEL=top BUILD_DIR=build/top_b0.
 SPARES_DB ?= $(BUILD_DIR)/final.odb
 SPARES_TABLE ?= $(REPORT_DIR)/spares.tsv
+# the top's spares that release 1.3's metal-only patch uses
+SPARES_PATCH_top = $(METAL_PATCH)
 spares:
 	mkdir -p $(dir $(SPARES_TABLE))
-	SPARES_DB=$(SPARES_DB) SPARES_TABLE=$(SPARES_TABLE) $(PNR) $(CURDIR)/checks/spares.tcl
+	SPARES_DB=$(SPARES_DB) SPARES_TABLE=$(SPARES_TABLE) SPARES_PATCH=$(SPARES_PATCH_$(LEVEL)) \
+	  $(PNR) $(CURDIR)/checks/spares.tcl
 
 # Run the spare check's bad inputs on the routed lane. Each case exits 0
 # only when the check fails with the fault that the case made.
