@@ -417,16 +417,17 @@ spare_reach:
 floorplan_placed:
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(BUILD_DIR)/9_dplace.def --lef $(LEF_FILES)
 
-# Sign-off from a clean checkout: every level to GDS, the partitions side
-# by side and their views before the top, revision B0 from A0's routed top
-# with its proof, the hand-off views of both revisions, the sign-off
-# command on each configuration in turn, then the project's own checks on
-# both revisions. Every run and check goes ahead after a miss, and the
-# target fails at the end unless every configuration gives SIGNOFF PASS and
-# every check passes.
+# Sign-off from a clean checkout. Release 1.2's levels are rebuilt from its
+# own sources and held to its netlists and DEFs, the new RTL's top is
+# synthesized for the proofs, and the metal-only patch is made on both
+# revisions' routed tops. Then come the proofs, the mask comparisons, the
+# hand-off views, the sign-off command on each configuration in turn, and
+# the project's own checks on both revisions. Every run and check goes
+# ahead after a miss, and the target fails at the end unless every
+# configuration gives SIGNOFF PASS and every check passes.
 TOP_PARTITION_VIEWS := $(shell sed -n 's/^set partition_views //p' $(FLOW_DIR)/top/settings.tcl)
 SIGNOFF_RUNS = $(CURDIR)/build/signoff
-SIGNOFF_CONFIGS = lane distributor top top_b0
+SIGNOFF_CONFIGS = lane distributor top top_b0 top_b0_metal
 SIGNOFF_ARGS ?=
 signoff:
 	failed=""
@@ -437,22 +438,25 @@ signoff:
 
 	# A fresh checkout has no build folder yet
 	mkdir -p build
-	# partitions side by side, then the top and B0
-	$(MAKE) --no-print-directory LEVEL=lane gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS)) > build/lane.make.log 2>&1 &
-	lane=$$!
-	$(MAKE) --no-print-directory LEVEL=distributor gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS)) \
-	  > build/distributor.make.log 2>&1 &
-	distributor=$$!
-	wait $$lane
-	wait $$distributor
-	tail -n 3 build/lane.make.log build/distributor.make.log
-	$(MAKE) --no-print-directory LEVEL=top gds
-	$(MAKE) --no-print-directory b0
-	run_check b0_equivalence $(MAKE) --no-print-directory b0_equivalence
-	for level in lane distributor top; do
-	  run_check routed_equivalence_$$level $(MAKE) --no-print-directory LEVEL=$$level routed_equivalence
+	$(MAKE) --no-print-directory base
+	$(MAKE) --no-print-directory LEVEL=top synth
+	$(MAKE) --no-print-directory metal
+
+	# proofs of every routed netlist: the partitions as release 1.2 made
+	# them, both revisions' tops with the new RTL, and B0 against A0
+	for level in lane distributor; do
+	  run_check routed_equivalence_$$level $(MAKE) --no-print-directory LEVEL=$$level \
+	    BUILD_DIR=$(CURDIR)/build/$$level routed_equivalence_run
 	done
-	run_check routed_equivalence_b0 $(MAKE) --no-print-directory b0_routed_equivalence
+	run_check routed_equivalence_top $(MAKE) --no-print-directory LEVEL=top routed_equivalence_run
+	run_check routed_equivalence_b0 $(B0_MAKE) EQ_STAGES=$(CURDIR)/build/top/stages routed_equivalence_run
+	run_check b0_equivalence $(B0_MAKE) b0_proof
+
+	# masks of each revision against release 1.2's, and the check's bad input
+	run_check masks_a0 $(MAKE) --no-print-directory masks_a0
+	run_check masks_b0 $(MAKE) --no-print-directory masks_b0
+	run_check masks_cases $(MAKE) --no-print-directory masks_cases MASKS_NEW=$(CURDIR)/build/top/final.gds \
+	  MASKS_ALLOW=$(METAL_MASKS)
 	run_check handoff $(MAKE) --no-print-directory handoff_top
 	mkdir -p $(SIGNOFF_RUNS)
 

@@ -2,6 +2,9 @@
 include = "signoff/distributor.limits.toml"
 design = "designs/distributor.json"
 
+# Release 1.3 does not reopen the distributor: build/distributor is release 1.2's routed
+# distributor, rebuilt by make base from release 1.2's own sources and held to its
+# netlist and DEF
 [files]
 synth = "build/distributor/1_synth.v"
 def = "build/distributor/final.def"

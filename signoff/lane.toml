@@ -2,6 +2,9 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
+# Release 1.3 does not reopen the lane: build/lane is release 1.2's routed
+# lane, rebuilt by make base from release 1.2's own sources and held to its
+# netlist and DEF
 [files]
 synth = "build/lane/1_synth.v"
 def = "build/lane/final.def"

@@ -2,7 +2,8 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
-# B0 has no synthesis of its own, so its synthesized netlist is A0's
+# B0 has no synthesis of its own, so its synthesized netlist is A0's, the
+# new RTL's
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top_b0/final.def"
@@ -35,7 +36,8 @@ plusargs = [
   "+test=random"
 ]
 
-# What the ECO keeps of A0's routed top
+# What the outline shrink keeps of A0's routed top, both with release 1.3's
+# patch. signoff/top_b0_metal.toml holds B0 to its own release 1.2 layout.
 [frozen]
 start = "build/top/final.def"
 keep = ["logic", "pins"]

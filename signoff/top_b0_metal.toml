@@ -1,0 +1,187 @@
+# Timing recovery bank top level, revision B0, against its release 1.2 layout
+include = "signoff/top.limits.toml"
+design = "design.json"
+
+# B0 has no synthesis of its own, so its synthesized netlist is A0's, the
+# new RTL's
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top_b0/final.def"
+gds = "build/top_b0/final.gds"
+
+# The testbench with the clock gate checks bound into the design, for coverage and mutants
+[[extra_bench]]
+top = "trb_tb"
+files = [
+  "tb/trb_model_pkg.sv",
+  "tb/trb_bench_pkg.sv",
+  "tb/trb_gate_check.sv",
+  "tb/trb_output_hold_check.sv",
+  "tb/trb_test_enable_check.sv",
+  "tb/trb_regs_gate_check.sv",
+  "tb/trb_gate_binds.sv",
+  "tb/trb_tb.sv"
+]
+plusargs = [
+  "+test=workload",
+  "+test=loop",
+  "+test=timing",
+  "+test=grid",
+  "+test=frames",
+  "+test=saturation",
+  "+test=commit",
+  "+test=reset_traffic",
+  "+test=reset_min",
+  "+test=reset_apb",
+  "+test=random"
+]
+
+# Release 1.3 changes release 1.2's routed B0 in metal alone, with the same
+# patch as A0. signoff/top_b0.toml holds B0 to A0.
+[frozen]
+start = "build/base_1_2/build/top_b0/final.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the patch rewires spare cells that release 1.2 placed and routes its nets on M2 to M4, with M1 and the vias V1 to V3 under them; every cell, the clock tree, the pins and every layer from V4 up stay as release 1.2 made them"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top/shift.sdc"]
+
+# Port budgets that the limits leave open
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["fft_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.58]
+
+[[timing.port]]
+name = ["lane*"]
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+
+# Hardened partitions, with views from their own builds
+[[macro]]
+name = "trb_lane"
+lef = "build/lane/views/trb_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/trb_lane_SS.lib", typical = "build/lane/views/trb_lane_TT.lib", fast = "build/lane/views/trb_lane_FF.lib" }
+report = "build/signoff/lane/report.json"
+
+[[macro]]
+name = "trb_distributor"
+lef = "build/distributor/views/trb_distributor.lef"
+gds = "build/distributor/final.gds"
+lib = { slow = "build/distributor/views/trb_distributor_SS.lib", typical = "build/distributor/views/trb_distributor_TT.lib", fast = "build/distributor/views/trb_distributor_FF.lib" }
+report = "build/signoff/distributor/report.json"
+
+# Block buffer macro inside each lane
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/fakeregfile_128x64.sv"]
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode takes both resets straight from the pins past their synchronizers, and the tester holds them inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through u_apb_reset_sync"
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request$*"]
+reason = "the APB request enters the core through the two flops of u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge$*"]
+reason = "the core's acknowledge returns through the two flops of u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write$*", "u_apb_bridge.address*", "u_apb_bridge.write_data*"]
+gated_by = ["u_apb_bridge.u_request_sync.sync_out*"]
+reason = "the bridge holds the transfer from the request until the acknowledge returns, and the core reads it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.read_hold*", "u_apb_bridge.error_hold*"]
+gated_by = ["u_apb_bridge.u_acknowledge_sync.sync_out*"]
+reason = "the core holds the response until the request falls, and the bridge samples it only once the synchronized acknowledge is high"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains to the scan ports, whose outputs the RTL ties low"
+
+# Power of the workload run
+[power]
+mode = "func"
+# The chip's bumps on the M9 straps of each supply, as for A0, without the
+# VSS column at x = 329.0, which lies east of B0's edge
+sources.VDD = [["M9", 8.2, 12.0], ["M9", 51.4, 12.0], ["M9", 94.6, 12.0], ["M9", 137.8, 12.0], ["M9", 181.0, 12.0], ["M9", 224.2, 12.0], ["M9", 267.4, 12.0], ["M9", 310.6, 12.0], ["M9", 8.2, 55.2], ["M9", 51.4, 55.2], ["M9", 94.6, 55.2], ["M9", 137.8, 55.2], ["M9", 181.0, 55.2], ["M9", 224.2, 55.2], ["M9", 267.4, 55.2], ["M9", 310.6, 55.2], ["M9", 8.2, 98.4], ["M9", 51.4, 98.4], ["M9", 94.6, 98.4], ["M9", 137.8, 98.4], ["M9", 181.0, 98.4], ["M9", 224.2, 98.4], ["M9", 267.4, 98.4], ["M9", 310.6, 98.4], ["M9", 8.2, 141.6], ["M9", 51.4, 141.6], ["M9", 94.6, 141.6], ["M9", 137.8, 141.6], ["M9", 181.0, 141.6], ["M9", 224.2, 141.6], ["M9", 267.4, 141.6], ["M9", 310.6, 141.6]]
+sources.VSS = [["M9", 26.6, 12.0], ["M9", 69.8, 12.0], ["M9", 113.0, 12.0], ["M9", 156.2, 12.0], ["M9", 199.4, 12.0], ["M9", 242.6, 12.0], ["M9", 285.8, 12.0], ["M9", 26.6, 55.2], ["M9", 69.8, 55.2], ["M9", 113.0, 55.2], ["M9", 156.2, 55.2], ["M9", 199.4, 55.2], ["M9", 242.6, 55.2], ["M9", 285.8, 55.2], ["M9", 26.6, 98.4], ["M9", 69.8, 98.4], ["M9", 113.0, 98.4], ["M9", 156.2, 98.4], ["M9", 199.4, 98.4], ["M9", 242.6, 98.4], ["M9", 285.8, 98.4], ["M9", 26.6, 141.6], ["M9", 69.8, 141.6], ["M9", 113.0, 141.6], ["M9", 156.2, 141.6], ["M9", 199.4, 141.6], ["M9", 242.6, 141.6], ["M9", 285.8, 141.6]]
+
+# Address and data bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the interface ignores address bits 1 and 0, and no register has a field above bit 28 (GAIN_n's Ki ends at bit 27)"
+
+# Outline of B0: at most 0.9 of A0's die area (348.624 x 157.41 um), at A0's
+# height
+[[goal]]
+figure = "die_area_um2"
+max = 49389.2
+
+[[goal]]
+figure = "die_height_um"
+min = 157.41
+max = 157.41
