@@ -90,6 +90,20 @@ b0_picture_run:
 
 # Release 1.3: the loss-of-lock flag in metal alone on release 1.2
 
+# build/top and build/top_b0 hold the patched tops, so the top's own layout
+# stages and B0's outline stages, which would build them over from the new
+# RTL, refuse those folders. They run from release 1.2's sources in the base.
+METAL_FOLDERS = $(CURDIR)/build/top $(CURDIR)/build/top_b0
+ifeq ($(LEVEL),top)
+ifneq ($(filter $(METAL_FOLDERS),$(BUILD_DIR)),)
+floorplan pins macros pdn taps scan_swap gplace dplace cts grt drt gds views b0_outline b0_route b0_gds: metal_folder
+endif
+endif
+.PHONY: metal_folder
+metal_folder:
+	echo "make: $(BUILD_DIR) holds a top of release 1.3, which make metal builds; the layout stages need another BUILD_DIR" >&2
+	exit 1
+
 # Release 1.2 is rebuilt from its own sources, exported from git into the
 # build folder, and its routed partitions and tops are the base of 1.3.
 # Nothing of 1.2 is built from the newer sources.
@@ -97,10 +111,9 @@ BASE_COMMIT = 6213a0be4062ad2a753f15421d3be6cd667dc48d
 BASE_DIR = $(CURDIR)/build/base_1_2
 BASE_BUILD = $(BASE_DIR)/build
 BASE_DIGESTS = $(ECO_DIR)/base_1_2.sha256
-# what the base's build takes from the environment of this make
-BASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u LEVEL -u TOP -u THREADS -u BUILD_DIR -u REPORT_DIR \
-	-u FLOW_DIR -u PLATFORM_DIR -u SDC_FILE -u LIB_FILES -u LEF_FILES -u DONT_USE -u LIB_FILES_FAST \
-	-u LIB_FILES_TYPICAL -u LAYOUT_HOOKS
+# The base's make gets a clean environment, so that no variable of this make
+# or of its command line reaches it
+BASE_ENV = env -i $(foreach name,PATH HOME LANG TMPDIR PYTHON_EXE PDK_ROOT,$(if $($(name)),$(name)=$($(name))))
 
 # The patch, its routing layers and the masks that it may change: the
 # routing layers, M1 under the pins, and the vias between them
@@ -116,8 +129,13 @@ METAL_BASE ?= $(BASE_BUILD)/top
 # Export release 1.2 and build its layouts as its own make did, then take
 # its partitions as this build's
 base: base_build base_check
-	ln -sfn base_1_2/build/lane build/lane
-	ln -sfn base_1_2/build/distributor build/distributor
+	for level in lane distributor; do
+	  if [ -e build/$$level ] && [ ! -L build/$$level ]; then
+	    echo "base: build/$$level is a build of this checkout's own; remove it, release 1.3 takes release 1.2's" >&2
+	    exit 1
+	  fi
+	  ln -sfn base_1_2/build/$$level build/$$level
+	done
 
 base_build:
 	if ! git -C $(CURDIR) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null; then
@@ -145,8 +163,8 @@ base_build:
 	$(BASE_ENV) $(MAKE) --no-print-directory LEVEL=top gds 2>&1 | tail -n 5
 	$(BASE_ENV) $(MAKE) --no-print-directory b0 2>&1 | tail -n 5
 
-# The rebuilt base must equal release 1.2's run of record, netlist and DEF
-# byte for byte
+# The rebuilt base must equal release 1.2's run of record byte for byte:
+# every routed netlist and DEF, and the partitions' views
 base_check:
 	cd $(BASE_BUILD)
 	sha256sum -c $(BASE_DIGESTS)
@@ -163,9 +181,11 @@ metal_b0: base
 
 # Connections of the patch on the routed top
 metal_patch:
-	$(call stage_begin,metal_patch,$(METAL_BASE)/final.odb $(METAL_PATCH) $(COMMON) $(ECO_DIR)/patch.tcl,\
+	$(call stage_begin,metal_patch,$(METAL_BASE)/final.odb $(METAL_BASE)/final.def $(METAL_PATCH) $(COMMON) \
+		$(ECO_DIR)/patch.tcl,\
 		$(BUILD_DIR)/1_patched.def)
-	ECO_PATCH=$(METAL_PATCH) ECO_BASE=$(METAL_BASE)/final.odb $(PNR) $(ECO_DIR)/patch.tcl 2>&1 \
+	ECO_PATCH=$(METAL_PATCH) ECO_BASE=$(METAL_BASE)/final.odb ECO_BASE_DEF=$(METAL_BASE)/final.def \
+	  $(PNR) $(ECO_DIR)/patch.tcl 2>&1 \
 	  | tee $(LOG_DIR)/1_patched.log
 	$(call stage_end,metal_patch)
 

@@ -5,8 +5,9 @@ import re
 import sys
 
 
-def layer_widths(tech_lef):
-    """Default wire width of each routing layer, in microns."""
+def layer_widths(tech_lef, spacings=None):
+    """Default wire width of each routing layer, in microns, and its least
+    spacing into spacings if given."""
     widths, layer, routing = {}, None, False
     for line in open(tech_lef):
         words = line.split()
@@ -18,9 +19,23 @@ def layer_widths(tech_lef):
             routing = words[1].rstrip(";") == "ROUTING"
         elif words[0] == "WIDTH" and layer and routing and layer not in widths:
             widths[layer] = float(words[1])
+        elif words[0] == "SPACING" and layer and routing and spacings is not None and layer not in spacings:
+            spacings[layer] = float(words[1])
         elif words[0] == "END" and len(words) == 2 and words[1] == layer:
             layer = None
     return widths
+
+
+def rule_spacings(text):
+    """Spacing of each layer in each non-default rule of a DEF, in its
+    units."""
+    rules = {}
+    section = re.search(r"^NONDEFAULTRULES \d+ ;\n(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    if section:
+        for rule in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1), re.S | re.M):
+            rules[rule.group(1)] = {layer: int(spacing) for layer, spacing in
+                                    re.findall(r"\+ LAYER (\S+) WIDTH \d+ SPACING (\d+)", rule.group(2))}
+    return rules
 
 
 def split_sections(text):
@@ -39,11 +54,12 @@ POINT = r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)"
 
 class WireRect(str):
     """A rectangle that was a wire segment, not a patch or a via, with the
-    segment's centre line."""
+    segment's centre line and whether it tapers to the default rule."""
 
-    def __new__(cls, text, line):
+    def __new__(cls, text, line, taper=False):
         shape = super().__new__(cls, text)
         shape.line = line
+        shape.taper = taper
         return shape
 
 
@@ -56,8 +72,8 @@ def special_wiring(routing, widths, units):
         statement = re.sub(r"^(NEW|\+ ROUTED|ROUTED)\s+", "", statement.strip())
         if not statement:
             continue
-        match = re.match(r"(\S+)\s+(?:TAPER\s+)?(.*)$", statement, re.S)
-        layer, rest = match.group(1), match.group(2).strip()
+        match = re.match(r"(\S+)\s+(TAPER\s+)?(.*)$", statement, re.S)
+        layer, taper, rest = match.group(1), bool(match.group(2)), match.group(3).strip()
         points = re.findall(POINT, rest)
         tail = re.sub(POINT, "", rest).split()
         if not points:
@@ -80,18 +96,24 @@ def special_wiring(routing, widths, units):
                 if x1 < x0:
                     low, high = high, low
                 shapes.append(WireRect(f"+ RECT {layer} ( {low[0] - low[1]} {y0 - half} ) ( {high[0] + high[1]} {y0 + half} )",
-                                       (layer, x0, y0, x1, y1)))
+                                       (layer, x0, y0, x1, y1), taper))
             elif x0 == x1:
                 low, high = (y0, ext0), (y1, ext1)
                 if y1 < y0:
                     low, high = high, low
                 shapes.append(WireRect(f"+ RECT {layer} ( {x0 - half} {low[0] - low[1]} ) ( {x0 + half} {high[0] + high[1]} )",
-                                       (layer, x0, y0, x1, y1)))
+                                       (layer, x0, y0, x1, y1), taper))
             else:
                 raise ValueError(f"diagonal wire: {statement}")
         else:
             raise ValueError(f"wiring statement not understood: {statement}")
     return shapes
+
+
+def grown(shape, margin):
+    """A wire rectangle grown by a margin on every side."""
+    layer, x1, y1, x2, y2 = rect_of(shape)
+    return f"+ RECT {layer} ( {x1 - margin} {y1 - margin} ) ( {x2 + margin} {y2 + margin} )"
 
 
 def rect_of(shape):
@@ -137,7 +159,9 @@ def main():
 
     text = open(args.def_file).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-    widths = layer_widths(args.tech_lef)
+    spacings = {}
+    widths = layer_widths(args.tech_lef, spacings)
+    rules = rule_spacings(text)
     routed = {line.strip().replace("\\", "") for line in open(args.route) if line.strip()}
     branches = {}
     for line in open(args.branch):
@@ -152,6 +176,7 @@ def main():
 
     # Leave the patch's nets to the router and hold every other wire
     kept, held, pins, anchors, found = [], [], [], [], set()
+    grown_nets = 0
     for entry in entries:
         name = entry.split()[1]
         plain = name.replace("\\", "")
@@ -189,8 +214,19 @@ def main():
             held.append(f"- patch_held_{len(pins)}\n      " + "\n      ".join(other) + " ;")
             continue
         head_part = re.sub(r"\+ ROUTED\s.*?(?=\+ (?!ROUTED)|;\s*$)", "", entry, flags=re.S)
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head_part)
         head_part = re.sub(r"\+ NONDEFAULTRULE \S+", "", head_part).rstrip().rstrip(";").rstrip()
         shapes = special_wiring(match.group(1), widths, units) if match else []
+        if rule:
+            # Special wiring has no rule, so a wire of a non-default rule is
+            # held grown by the spacing that its rule adds, and new wires keep
+            # that spacing to it
+            extra = rules.get(rule.group(1), {})
+            shapes = [grown(shape, extra[shape.split()[2]] - round(spacings[shape.split()[2]] * units))
+                      if isinstance(shape, WireRect) and not shape.taper and shape.split()[2] in extra
+                      and extra[shape.split()[2]] > round(spacings[shape.split()[2]] * units) else shape
+                      for shape in shapes]
+            grown_nets += 1
         held.append(head_part + ("\n      " + "\n      ".join(shapes) if shapes else "") + " ;")
     missing = sorted((routed | set(branches)) - found)
     if missing:
@@ -216,7 +252,8 @@ def main():
         out.write(f"NETS {len(kept)} ;\n")
         out.write("\n".join(kept) + "\n")
         out.write(tail)
-    print(f"hold wires: {len(held)} nets held as special wiring, {len(kept)} nets to route, {len(pins)} anchors, in {args.out}")
+    print(f"hold wires: {len(held)} nets held as special wiring, {grown_nets} of them grown by their rule's spacing,"
+          f" {len(kept)} nets to route, {len(pins)} anchors, in {args.out}")
 
 
 if __name__ == "__main__":

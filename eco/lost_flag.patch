@@ -33,10 +33,12 @@ spare	spare_07_SDFHx1_0	D=lost_pulse_d_3	lane 3 loss register, lock_lost
 
 # Repeaters on the loss registers' outputs (inverted), along the loop
 # filter strips to the control column
-spare	spare_03_BUFx4_0	A=@spare_01_SDFHx1_0/QN Y=lost_pulse_0_a	lane 0 loss, first repeater
+spare	spare_01_BUFx2_0	A=@spare_01_SDFHx1_0/QN Y=lost_pulse_0_q	lane 0 loss, driver beside its register
+spare	spare_03_BUFx4_0	A=lost_pulse_0_q Y=lost_pulse_0_a	lane 0 loss, first repeater
 spare	spare_05_BUFx4_0	A=lost_pulse_0_a Y=lost_pulse_0_b	lane 0 loss, second repeater
 spare	spare_07_BUFx4_0	A=lost_pulse_0_b Y=lost_pulse_0_c	lane 0 loss, third repeater
-spare	spare_05_BUFx2_0	A=@spare_03_SDFHx1_0/QN Y=lost_pulse_1_a	lane 1 loss, first repeater
+spare	spare_03_BUFx2_0	A=@spare_03_SDFHx1_0/QN Y=lost_pulse_1_q	lane 1 loss, driver beside its register
+spare	spare_05_BUFx2_0	A=lost_pulse_1_q Y=lost_pulse_1_a	lane 1 loss, first repeater
 spare	spare_07_BUFx2_0	A=lost_pulse_1_a Y=lost_pulse_1_b	lane 1 loss, second repeater
 spare	spare_06_BUFx4_0	A=@spare_05_SDFHx1_0/QN Y=lost_pulse_2_a	lane 2 loss, first repeater
 spare	spare_08_BUFx4_0	A=lost_pulse_2_a Y=lost_pulse_2_b	lane 2 loss, second repeater
@@ -75,12 +77,16 @@ spare	spare_21_INVx1_0	A=lost_keep_3 Y=lost_drop_3	LOST 3 neither held nor kept
 spare	spare_21_AOI21x1_0	A1=lost_pulse_3_a A2=lost_drop_3 B=@rebuffer2127/Y Y=lost_d_3	LOST 3 next
 spare	spare_21_SDFHx1_0	D=lost_d_3	LOST 3
 
+# Drivers of LOST 0 and LOST 1 towards the read data, 90 to 110 um away
+spare	spare_18_BUFx4_0	A=@spare_18_SDFHx1_0/QN Y=lost_read_0	LOST 0 towards the read data
+spare	spare_19_BUFx4_0	A=@spare_19_SDFHx1_0/QN Y=lost_read_1	LOST 1 towards the read data
+
 # Read data bits 4 to 7 take LOST at word address 2, ahead of the bridge's
 # read hold register
 spare	spare_24_INVx1_0	A=@u_apb_bridge.read_hold[4]$_DFFE_PP_/D Y=read_low_4	read hold bit 4 next, inverted
-spare	spare_24_OAI21x1_0	A1=status_idle A2=@spare_18_SDFHx1_0/QN B=read_low_4 Y=read_4	read hold bit 4 next, or LOST 0 at a status read
+spare	spare_24_OAI21x1_0	A1=status_idle A2=lost_read_0 B=read_low_4 Y=read_4	read hold bit 4 next, or LOST 0 at a status read
 move	u_apb_bridge.read_hold[4]$_DFFE_PP_/D	read_4	read hold bit 4 takes the new term
-spare	spare_24_NOR2x1_0	A=status_idle B=@spare_19_SDFHx1_0/QN Y=read_lost_5	LOST 1 at a status read
+spare	spare_24_NOR2x1_0	A=status_idle B=lost_read_1 Y=read_lost_5	LOST 1 at a status read
 spare	spare_24_OR2x2_0	A=@u_apb_bridge.read_hold[5]$_DFFE_PP_/D B=read_lost_5 Y=read_5	read hold bit 5 next, or LOST 1 at a status read
 move	u_apb_bridge.read_hold[5]$_DFFE_PP_/D	read_5	read hold bit 5 takes the new term
 spare	spare_23_INVx1_0	A=@u_apb_bridge.read_hold[6]$_DFFE_PP_/D Y=read_low_6	read hold bit 6 next, inverted

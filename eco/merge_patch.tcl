@@ -67,6 +67,14 @@ foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $build/final.spef
 }
 
+# Count the slew, load and fanout limits that the extracted wires break
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "metal merge: $electrical slew, load and fanout violations"
+if {$electrical > 0} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
 report_stage metal 1 "extracted wires"
 report_spares metal
 report_corners metal
@@ -75,10 +83,11 @@ puts $out "\n== metal: routes"
 puts $out "nets of the patch $wired"
 puts $out "routing markers $markers"
 puts $out "wiring faults $faults"
+puts $out "slew, load and fanout violations $electrical"
 close $out
 foreach scene [sta::scenes] {
   report_checks -path_delay min -scene [$scene name] -group_path_count 5 -digits 1 >> $reports/metal.rpt
 }
-if {$markers > 0 || $faults > 0} {
-  error "metal merge: $markers routing markers and $faults wiring faults"
+if {$markers > 0 || $faults > 0 || $electrical > 0} {
+  error "metal merge: $markers routing markers, $faults wiring faults and $electrical electrical violations"
 }

@@ -10,6 +10,17 @@ read_db $base_db
 set block [ord::get_db_block]
 file mkdir $reports
 
+# Hold the database to the base's DEF, whose digest the base check knows:
+# written again, it must equal that file byte for byte
+write_def $build/1_base.def
+set written [lindex [exec sha256sum $build/1_base.def] 0]
+set checked [lindex [exec sha256sum $::env(ECO_BASE_DEF)] 0]
+file delete $build/1_base.def
+if {$written ne $checked} {
+  error "metal: $base_db does not write $::env(ECO_BASE_DEF) again"
+}
+puts "metal: $base_db writes $::env(ECO_BASE_DEF) again, byte for byte"
+
 # Read the patch
 set spares {}
 set moves {}
