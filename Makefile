@@ -280,8 +280,10 @@ routed_equivalence: drt
 
 routed_equivalence_run: EQ_NETLIST = $(BUILD_DIR)/final.v
 routed_equivalence_run: EQ_DIR = $(BUILD_DIR)/routed_equivalence
+# the top's patch registers, which keep their spare names in the layout
+routed_equivalence_run: EQ_REGISTER_NAMES = $(if $(filter top,$(LEVEL)),$(METAL_PATCH))
 routed_equivalence_run:
-	$(call stage_begin,16_equivalence,$(EQ_NETLIST) $(DESIGN_FILE) $(RTL_FILES) $(MACRO_LIBS) \
+	$(call stage_begin,16_equivalence,$(EQ_NETLIST) $(EQ_REGISTER_NAMES) $(DESIGN_FILE) $(RTL_FILES) $(MACRO_LIBS) \
 		tools/equivalence.sh tools/strip_ports.py tools/tools.mk,$(BUILD_DIR)/16_equivalence.ok)
 	rm -f $(BUILD_DIR)/16_equivalence.ok
 	$(EQUIVALENCE_RUN) 2>&1 | tee $(LOG_DIR)/16_equivalence.log

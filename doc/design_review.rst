@@ -7,6 +7,7 @@ A second reading of the plan and the requirements found two more cases (R2-1 and
 One later change of the architecture (R3-1) came from a placement run and was checked the same way.
 The reshape of the outline to 2.2:1, with wider and shorter lanes and a taller distributor, was reviewed the same way before its layout (R4-1 to R4-8), from the requirements, the plan, the specification's limits and the new floorplan section.
 The spare cells of release 1.2 were reviewed the same way from the requirements and the specification's section on spare cells, after the first trial layouts (R5-1 to R5-5).
+The loss-of-lock flag of release 1.3 was reviewed the same way from the requirements, the specification's section on the loss-of-lock flag, the patch, its routing method and the rebuild of release 1.2, after the first trial routes of the patch and before the release run (R6-1 to R6-7).
 The last column names the testbench run, the model check or the run record that covers each finding.
 
 .. list-table::
@@ -168,3 +169,38 @@ The last column names the testbench run, the model check or the run record that 
      - low
      - The specification states both, and that synthesis and repair use no logic cell weaker than x1.
      - ``make spare_reach``
+   * - R6-1
+     - In B0, ``LOST`` 0 and ``LOST`` 1 ran 110 to 130 um from their flops' ``QN`` to the read data at group 24 and broke the 320 ps slew limit at five pins (425 ps at ``spare_24_OAI21x1_0/A2``). Lane 0's loss register drove 80 um at 308 ps.
+     - high
+     - Spare ``BUFx4`` cells beside ``LOST`` 0 and 1 and spare ``BUFx2`` cells beside the loss registers of lanes 0 and 1 now drive those nets. The merge stage of the patch fails on any slew, load or fanout violation.
+     - the merge stage's electrical count (0 in both revisions); sign-off's electrical check of top, top_b0 and top_b0_metal
+   * - R6-2
+     - The project's own proof of the patched tops against the new RTL ended undecided: the eight spare flops that hold ``LOST`` and the loss registers have no partner by name, and without a named reset the checker found no relation between the registers.
+     - medium
+     - The proof names the core and APB resets, as the release's run record states.
+     - routed_equivalence_top and routed_equivalence_b0 in ``make signoff``; the release 1.3 record
+   * - R6-3
+     - The scratch layout held clock nets without their non-default rule, so 2.6% (A0) and 3.6% (B0) of the patch's new wire lay nearer a clock wire than its rule's spacing, against 0.1% in release 1.2.
+     - medium
+     - Held wires of a rule net are grown by the spacing that the rule adds, so the router keeps the new wires at the rule's spacing.
+     - ``eco/hold_wires.py``; the release 1.3 record
+   * - R6-4
+     - ``build/top`` and ``build/top_b0`` hold the patched tops, but the top's own layout stages and B0's outline stages write the same folders, so ``make b0_check`` would have placed and routed the new RTL over the patched top.
+     - medium
+     - Those stages refuse the two folders, and ``make signoff`` calls only the proof and picture steps that read them.
+     - ``make LEVEL=top gds`` fails with a message
+   * - R6-5
+     - B0's tables of the patch's spares and paths were not written, because the trial B0 was merged before the report step joined the stage.
+     - low
+     - The merge stage writes both tables for each revision.
+     - ``build/top*/reports/patch_*.tsv``; the release 1.3 record
+   * - R6-6
+     - ``ln -sfn`` into an existing ``build/lane`` folder nests the link, so the top would read a lane built from this checkout.
+     - low
+     - ``make base`` refuses a real ``build/lane`` or ``build/distributor`` folder.
+     - ``make base``
+   * - R6-7
+     - Variables given on the command line of ``make signoff`` reached release 1.2's make through the environment, and the base check covered only netlists and DEFs, not the databases that the patch reads or the partitions' views.
+     - low
+     - Release 1.2's make runs in a clean environment, the partitions' views join the digests, and the patch stage holds each base database to its checked DEF by writing it again.
+     - ``make base_check``; the metal patch stage's log

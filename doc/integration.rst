@@ -348,6 +348,49 @@ A round trip from a register to a group and back costs about 77 ps at SS, about 
 A path with less slack than that needs a nearer group, or a change of the base layers.
 A spare flop's clock arrives later than that of the registers around it, by the amounts that the release's run record gives, so time the changed paths with the spare's own clock.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a sticky loss-of-lock flag for each lane and is made in the top's metal layers alone, on release 1.2's routed tops of both revisions.
+Software sees two changes in the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Release 1.2
+     - Release 1.3
+   * - ``STATUS`` (0x08)
+     - 7:4
+     - read 0, writes ignored
+     - ``LOST`` (bit 4+n for lane n), set when lane n loses lock by an error, cleared by writing 1 or by the core reset
+   * - ``ID`` (0x00)
+     - 15:8
+     - 0x01
+     - 0x02
+
+Read ``ID`` bits 15:8 to tell a block with ``LOST`` from one without.
+The interface document gives the full behaviour, and the specification's section on the loss-of-lock flag gives the cycle in which ``LOST`` sets.
+
+The change leaves every base layer as release 1.2 made it, so the base masks of either revision serve for both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Masks that change
+     - Masks that stay
+   * - A0 and B0
+     - M1, V1, M2, V2, M3, V3, M4
+     - every base layer (well, fin, gate, active, select, LIG, LISD, V0, threshold implants), V4 to V8, M5 to M9, and every pin and label layer
+
+The list is what ``make masks_a0`` and ``make masks_b0`` find in the layouts, not a plan, and each release's run record gives the tables.
+The pin tables in ``handoff/``, the abstract (LEF) and the outline of both revisions are those of release 1.2, and the partitions' layouts, views and netlists are release 1.2's.
+The top's timing models, netlist, parasitics and GDS change, so take all of them from release 1.3's hand-off views.
+The change takes 57 of the top's 494 spare cells, among them 8 of its 52 spare flops, which ``handoff/spares/top_A0.tsv`` and ``handoff/spares/top_B0.tsv`` mark by their use.
+Those 8 flops now hold state, so scan patterns made for release 1.2 must be made again.
+
 Hand-off views
 --------------
 

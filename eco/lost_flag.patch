@@ -5,8 +5,10 @@
 # 1.2's routed top, read before any change; any other name is a net of the
 # patch. A "move" line takes one pin of the routed top off its net and onto
 # a net of the patch. Pins not listed keep their nets: the spare flops keep
-# their clock, scan enable, scan input and output (QN, on the chain).
-# Columns are separated by tabs.
+# their clock, scan enable, scan input and output (QN, on the chain). A
+# "register" line names the register of the synthesized RTL that a spare
+# flop stands for, by which the equivalence proof pairs them. Columns are
+# separated by tabs.
 
 # Lane 0 loss register, in its loop filter strip
 spare	spare_01_OR2x2_0	A=@lane_logic[0].u_loop_filter.lock_count[3]$_SDFFE_PP0P_/QN B=@remap6381/Y Y=lost_idle_0	lane 0 unlocked, loop off or core reset (lock count bit 3 low, or the lock detector's own clear)
@@ -102,3 +104,13 @@ move	u_apb_bridge.read_hold[8]$_DFFE_PP_/D	read_8	read hold bit 8 takes the new 
 spare	spare_24_INVx1_1	A=@u_apb_bridge.read_hold[9]$_DFFE_PP_/D Y=read_low_9	read hold bit 9 next, inverted
 spare	spare_24_NAND2x1_0	A=id_idle B=read_low_9 Y=read_9	read hold bit 9 next, set at an ID read
 move	u_apb_bridge.read_hold[9]$_DFFE_PP_/D	read_9	read hold bit 9 takes the new term
+
+# Registers of the synthesized RTL that the spare flops stand for
+register	spare_01_SDFHx1_0	lane_logic[0].u_loop_filter.lock_lost$_SDFF_PP0_	lane 0 loss register
+register	spare_03_SDFHx1_0	lane_logic[1].u_loop_filter.lock_lost$_SDFF_PP0_	lane 1 loss register
+register	spare_05_SDFHx1_0	lane_logic[2].u_loop_filter.lock_lost$_SDFF_PP0_	lane 2 loss register
+register	spare_07_SDFHx1_0	lane_logic[3].u_loop_filter.lock_lost$_SDFF_PP0_	lane 3 loss register
+register	spare_18_SDFHx1_0	u_regs.lost[0]$_SDFF_PP0_	LOST 0
+register	spare_19_SDFHx1_0	u_regs.lost[1]$_SDFF_PP0_	LOST 1
+register	spare_20_SDFHx1_0	u_regs.lost[2]$_SDFF_PP0_	LOST 2
+register	spare_21_SDFHx1_0	u_regs.lost[3]$_SDFF_PP0_	LOST 3

@@ -24,6 +24,7 @@ puts "metal: $base_db writes $::env(ECO_BASE_DEF) again, byte for byte"
 # Read the patch
 set spares {}
 set moves {}
+set registers {}
 set in [open $patch_file]
 while {[gets $in line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
@@ -37,11 +38,19 @@ while {[gets $in line] >= 0} {
   switch $kind {
     spare {lappend spares [list $name $connections $function]}
     move {lappend moves [list $name $connections $function]}
+    register {lappend registers $name}
     default {error "metal: unknown line kind $kind in $patch_file"}
   }
 }
 close $in
 puts "metal: [llength $spares] spares and [llength $moves] moved pins in $patch_file"
+
+# Each register that the patch names must be one of its spare flops
+foreach name $registers {
+  if {[lsearch -index 0 $spares $name] < 0} {
+    error "metal: $patch_file names $name as a register but gives it no function"
+  }
+}
 
 proc find_iterm {path} {
   set slash [string last / $path]

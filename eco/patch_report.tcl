@@ -29,7 +29,7 @@ while {[gets $in line] >= 0} {
     if {[string match "*SDFH*" $name]} {
       lappend endpoints "$name/D"
     }
-  } else {
+  } elseif {$kind eq "move"} {
     lappend endpoints $name
   }
 }
