@@ -177,7 +177,7 @@ The last column names the testbench run, the model check or the run record that 
    * - R6-2
      - The project's own proof of the patched tops against the new RTL ended undecided: the eight spare flops that hold ``LOST`` and the loss registers have no partner by name, and without a named reset the checker found no relation between the registers.
      - medium
-     - The proof names the core and APB resets, as the release's run record states.
+     - The proof reads a copy of the netlist in which the eight flops carry the RTL's register names from the patch's register lines, with every connection as it is. Naming the resets instead had not ended after 9 minutes.
      - routed_equivalence_top and routed_equivalence_b0 in ``make signoff``; the release 1.3 record
    * - R6-3
      - The scratch layout held clock nets without their non-default rule, so 2.6% (A0) and 3.6% (B0) of the patch's new wire lay nearer a clock wire than its rule's spacing, against 0.1% in release 1.2.
