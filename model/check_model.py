@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_vectors
 from trb_model import (
-    ADDRESS_CTRL, ADDRESS_FRAME_ERR, ADDRESS_GRID, ADDRESS_LOOP, ADDRESS_TIMING, ADDRESS_WINDOW, LANES,
+    ADDRESS_CTRL, ADDRESS_FRAME_ERR, ADDRESS_GRID, ADDRESS_ID, ADDRESS_LOCK_THRESH, ADDRESS_LOOP, ADDRESS_STATUS,
+    ADDRESS_TIMING, ADDRESS_WINDOW, LANES,
     LAST_WORD_AFTER_RAMP, PENDING_AFTER_RAMP, PHASOR_AFTER_RAMP, SLOTS, WORDS, LoopFilter, PinInput,
     TimingRecoveryBank, band_edge_error, band_edge_sum, bit_reverse, check_select_reach, distribute, fft_order,
     grid_value, natural_order, phasor, process_block, quarter_wave_table, ramp, rotate, rotate_block,
@@ -414,6 +415,84 @@ def check_latency():
     expect(sources == [("reset",), ("reset",), ("update", 0)], f"back-to-back sources {sources}")
 
 
+# Loss-of-lock flag
+
+def quarter_turn_block(rng, start=0, gap=56):
+    words = random_block(rng)
+    for word in range(start, start + 4):
+        for slot in range(SLOTS):
+            real, imag = rng.choice((-512, 511)), rng.choice((-512, 511))
+            words[word][slot] = (real, imag)
+            words[word + gap][slot] = (max(-512, min(511, -imag)), real)
+    return words
+
+
+def lost_run(losing, frames=20, loss_frame=10, writes=(), reads=()):
+    rng = random.Random(80)
+    inputs = []
+    for frame in range(frames):
+        lanes = [zero_block() for _ in range(LANES)]
+        if frame == loss_frame:
+            for lane in losing:
+                lanes[lane] = quarter_turn_block(rng)
+        inputs += frame_inputs(fft_beats(lanes))
+    return TimingRecoveryBank().run(inputs, enable_loops() + list(writes), reads)
+
+
+def check_lost():
+    # Lanes 0 and 2 lose lock at block 10 and relock by block 18
+    result = lost_run([0, 2])
+    block = result.lanes[0].blocks[10]
+    edge = block.ramp_start + 73
+    expect(abs(block.error) > 256, f"the loss block gives e = {block.error}, inside the threshold")
+    expect(result.losses == [(edge, 0), (edge, 2)], f"losses {result.losses}, expected lanes 0 and 2 at S + 73 = {edge}")
+    result = lost_run([0, 2], reads=[(edge - 2, ADDRESS_STATUS), (edge - 1, ADDRESS_STATUS), (edge, ADDRESS_STATUS)])
+    values = [value for _, _, value, _ in result.reads]
+    expect(values == [0x0F, 0x0A, 0x5A], f"STATUS around the loss {[hex(v) for v in values]}, expected 0xf, 0xa, 0x5a")
+    expect(result.registers["STATUS"] == 0x5F, f"STATUS after the relock {result.registers['STATUS']:#x}, expected 0x5f")
+    print(f"    lanes 0 and 2: LOCKED falls at edge {edge - 1} (S + 72) and LOST sets at {edge}, "
+          "STATUS 0x0f -> 0x0a -> 0x5a, 0x5f after the relock")
+
+    # A clear takes only the bits written 1, and bits 3:0 and 31:8 ignore writes
+    end = 20 * 64 + 200
+    written = [0xFFFFFF1F, 0x0, 0xA0, 0x40]
+    writes = [(end + n, ADDRESS_STATUS, value) for n, value in enumerate(written)]
+    reads = [(end + n, ADDRESS_STATUS) for n in range(len(written))]
+    values = [value for _, _, value, _ in lost_run([0, 2], writes=writes, reads=reads).reads]
+    expect(values == [0x4F, 0x4F, 0x4F, 0x0F], f"STATUS after the clears {[hex(v) for v in values]}, "
+                                                "expected 0x4f 0x4f 0x4f 0xf")
+
+    # A clear at the edge of the loss leaves the flag set, one edge later clears it
+    for offset, expected in ((-1, 0x5F), (0, 0x5F), (1, 0x0F)):
+        result = lost_run([0, 2], writes=[(edge + offset, ADDRESS_STATUS, 0x50)])
+        value = result.registers["STATUS"]
+        expect(value == expected, f"clear at loss edge {offset:+d}: STATUS {value:#x}, expected {expected:#x}")
+
+    # Disabling a locked loop drops LOCKED and leaves LOST
+    writes = [(edge - 20, ADDRESS_LOOP + 4, 0)]
+    result = lost_run([0, 2], writes=writes, reads=[(edge - 19, ADDRESS_STATUS)])
+    expect(result.reads[0][2] == 0x0D, f"STATUS after disabling lane 1 is {result.reads[0][2]:#x}, expected 0xd")
+    expect(result.registers["STATUS"] == 0x5D, f"STATUS {result.registers['STATUS']:#x}, expected 0x5d")
+
+    # An error above the threshold with the count below 8 sets nothing
+    result = lost_run([0, 1, 2, 3], loss_frame=5)
+    expect(not result.losses and result.registers["STATUS"] == 0x0F,
+           f"a large error at count 5 gave losses {result.losses}, STATUS {result.registers['STATUS']:#x}")
+
+    # LOCK_THRESH and LOOP_n written as the error reaches the lock count, a disable after the loss is too late
+    for address, value in ((ADDRESS_LOCK_THRESH, 0xFFFF), (ADDRESS_LOOP, 0)):
+        outcome = []
+        for offset in (-2, -1, 0):
+            result = lost_run([0], writes=[(edge + offset, address, value)])
+            outcome.append(result.registers["STATUS"] >> 4 & 1)
+        expect(outcome == [0, 1, 1], f"write of {address:#x} at S + 71 to S + 73 leaves LOST {outcome}, "
+                                     "expected 0, 1, 1")
+
+    bank = TimingRecoveryBank(28)
+    bank._reset()
+    expect(bank.read(ADDRESS_ID) == (0x5452021C, True), f"ID reads {bank.read(ADDRESS_ID)[0]:#x}, expected 0x5452021c")
+
+
 def check_vectors():
     for name, lines in gen_vectors.all_files().items():
         path = os.path.join(gen_vectors.VECTOR_DIR, name)
@@ -442,6 +521,7 @@ CHECKS = [
     ("closed_loop", "closed loop converges from a timing offset and locks", check_closed_loop),
     ("wrap", "tau wraps across +-0.5 turn per bin while tracking a drift", check_wrap),
     ("latency", "loop latency rule, G_min = 14 and 12 cycles", check_latency),
+    ("lost", "sticky loss of lock, its clear and the register map version", check_lost),
     ("vectors", "vector files agree with the model", check_vectors),
 ]
 

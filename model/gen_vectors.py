@@ -180,12 +180,14 @@ def loop_steps():
 def loop_text():
     steps = loop_steps()
     loop = LoopFilter()
-    lines = [BANNER, "// N, then per step: e, Kp, Ki, enable, write, write value, threshold, A, I, locked, count\n",
+    lines = [BANNER, "// N, then per step: e, Kp, Ki, enable, write, write value, threshold, A, I, locked, count, lost\n",
              hex_line(len(steps))]
     coverage = {"I high": 0, "I low": 0, "A up across 2^23": 0, "A down across 2^23": 0,
-                "write enabled": 0, "write disabled": 0, "count 15": 0, "disabled": 0}
+                "write enabled": 0, "write disabled": 0, "count 15": 0, "disabled": 0, "lock lost": 0,
+                "disabled while locked": 0, "above threshold while unlocked": 0}
     for error, kp, ki, enable, write, threshold in steps:
         before = wrap(loop.accumulator, 24)
+        was_locked = loop.locked
         loop.step(error, kp, ki, enable, threshold, write)
         after = wrap(loop.accumulator, 24)
         value = (error & 0xFFFF) | (kp << 16) | (ki << 28) | (enable << 40)
@@ -196,6 +198,7 @@ def loop_text():
         value |= (loop.integrator & 0xFFFFFF) << 98
         value |= int(loop.locked) << 122
         value |= loop.lock_count << 123
+        value |= int(loop.lost) << 127
         lines.append(hex_line(value))
 
         # Tally coverage
@@ -207,6 +210,9 @@ def loop_text():
         coverage["write disabled"] += write is not None and not enable
         coverage["count 15"] += loop.lock_count == 15
         coverage["disabled"] += not enable
+        coverage["lock lost"] += loop.lost
+        coverage["disabled while locked"] += not enable and was_locked
+        coverage["above threshold while unlocked"] += enable and not was_locked and abs(error) > threshold
     missing = [name for name, count in coverage.items() if count == 0]
     if missing:
         raise AssertionError(f"loop vectors miss {missing}")
@@ -268,8 +274,9 @@ def check_files():
         write = (value >> 42) & 0xFFFF if (value >> 41) & 1 else None
         loop.step(wrap(value, 16), (value >> 16) & 0xFFF, (value >> 28) & 0xFFF, (value >> 40) & 1,
                   (value >> 58) & 0xFFFF, write)
-        state = ((value >> 74) & 0xFFFFFF, wrap(value >> 98, 24), (value >> 122) & 1, (value >> 123) & 15)
-        if state != (loop.accumulator, loop.integrator, int(loop.locked), loop.lock_count):
+        state = ((value >> 74) & 0xFFFFFF, wrap(value >> 98, 24), (value >> 122) & 1, (value >> 123) & 15,
+                 (value >> 127) & 1)
+        if state != (loop.accumulator, loop.integrator, int(loop.locked), loop.lock_count, int(loop.lost)):
             raise AssertionError(f"loop.mem step {step} disagrees with the model")
     return {"phasors": len(phasors), "blocks": count, "loop steps": values[0]}
 

@@ -15,13 +15,15 @@ RAMP_AFTER_LAST_BEAT = 3
 OUTPUT_AFTER_RAMP = 8
 TED_AFTER_RAMP = 70
 CAPTURE_AFTER_RAMP = 71
+LOCK_AFTER_RAMP = 72
+LOST_AFTER_RAMP = 73
 UPDATE_AFTER_RAMP = 75
 PENDING_AFTER_UPDATE = 2
 PENDING_AFTER_RAMP = UPDATE_AFTER_RAMP + PENDING_AFTER_UPDATE
 LAST_WORD_AFTER_RAMP = 69
 PHASOR_AFTER_RAMP = 3
 
-ID_VALUE = 0x54520100
+ID_VALUE = 0x54520200
 
 
 # Integer helpers
@@ -206,6 +208,7 @@ class LoopFilter:
         self.integrator = 0
         self.accumulator = 0
         self.lock_count = 0
+        self.lost = False
 
     @property
     def timing_word(self):
@@ -226,7 +229,9 @@ class LoopFilter:
         output = saturate(proportional + self.integrator, 24)
         self.accumulator = (self.accumulator - output) % (1 << 24)
 
+    # An error above the threshold while locked ends the lock
     def count_lock(self, error, threshold):
+        self.lost = self.locked and abs(error) > threshold
         if abs(error) <= threshold:
             self.lock_count = min(self.lock_count + 1, 15)
         else:
@@ -237,6 +242,7 @@ class LoopFilter:
             self.write_timing(write)
         if not enable:
             self.lock_count = 0
+            self.lost = False
             return
         self.count_lock(error, threshold)
         if write is None:
@@ -335,6 +341,7 @@ class Result:
     reads: list
     write_errors: list
     order_free: list
+    losses: list
     registers: dict
 
 
@@ -363,6 +370,8 @@ class TimingRecoveryBank:
         self.gains = [(64, 4)] * LANES
         self.lock_threshold = 256
         self.frame_err = 0
+        self.lost = 0
+        self.lost_now = 0
         self.error_register = [0] * LANES
         self.filters = [LoopFilter() for _ in range(LANES)]
         self.timing_written = [None] * LANES
@@ -378,6 +387,7 @@ class TimingRecoveryBank:
         self.reads = []
         self.write_errors = []
         self.order_free = []
+        self.losses = []
 
     def _schedule(self, cycle, kind, payload):
         self.events.setdefault(cycle, []).append((kind, payload))
@@ -415,7 +425,11 @@ class TimingRecoveryBank:
     def write(self, cycle, address, value):
         address &= 0xFC
         value &= 0xFFFFFFFF
-        if address in (ADDRESS_ID, ADDRESS_STATUS) or ADDRESS_ERROR <= address < ADDRESS_ERROR + 16:
+        if address == ADDRESS_ID or ADDRESS_ERROR <= address < ADDRESS_ERROR + 16:
+            return True
+        if address == ADDRESS_STATUS:
+            # A loss at this edge stays set
+            self.lost &= ~((value >> 4) & 0xF & ~self.lost_now)
             return True
         if address == ADDRESS_CTRL:
             if value & 1:
@@ -470,7 +484,8 @@ class TimingRecoveryBank:
         if address == ADDRESS_CTRL:
             return 0, True
         if address == ADDRESS_STATUS:
-            return sum(1 << lane for lane in range(LANES) if self.filters[lane].locked), True
+            locked = sum(1 << lane for lane in range(LANES) if self.filters[lane].locked)
+            return locked | (self.lost << 4), True
         if address == ADDRESS_FRAME_ERR:
             return self.frame_err, True
         if ADDRESS_GRID <= address < ADDRESS_WINDOW:
@@ -498,7 +513,25 @@ class TimingRecoveryBank:
         kp, ki = self.gains[lane]
         setting = (self.loop_enable[lane], kp, ki, self.lock_threshold)
         self.in_flight[lane].append((cycle, cycle + UPDATE_AFTER_RAMP - CAPTURE_AFTER_RAMP, block.index))
+        self._schedule(cycle + LOCK_AFTER_RAMP - CAPTURE_AFTER_RAMP, "lock", (block, setting))
         self._schedule(cycle + UPDATE_AFTER_RAMP - CAPTURE_AFTER_RAMP, "update", (block, setting))
+
+    # Lock count and LOCKED, with the enable and threshold held before this edge's writes
+    def _lock(self, cycle, block, setting):
+        lane = block.lane
+        loop = self.filters[lane]
+        if not (setting[0] and self.loop_enable[lane]):
+            return
+        loop.count_lock(block.error, self.lock_threshold)
+        block.lock_count = loop.lock_count
+        if loop.lost:
+            self._schedule(cycle + LOST_AFTER_RAMP - LOCK_AFTER_RAMP, "lost", lane)
+            self.losses.append((cycle + LOST_AFTER_RAMP - LOCK_AFTER_RAMP, lane))
+
+    # LOST one edge after the loss, ahead of this edge's writes
+    def _lost(self, lane):
+        self.lost |= 1 << lane
+        self.lost_now |= 1 << lane
 
     def _update(self, cycle, block, setting):
         lane = block.lane
@@ -507,8 +540,6 @@ class TimingRecoveryBank:
         self.in_flight[lane] = [entry for entry in self.in_flight[lane] if entry[1] != cycle]
         if not enable:
             return
-        loop.count_lock(block.error, threshold)
-        block.lock_count = loop.lock_count
         if self.timing_written[lane] == cycle:
             return
         loop.update(block.error, kp, ki)
@@ -588,9 +619,15 @@ class TimingRecoveryBank:
         horizon = max([len(inputs)] + [c + 1 for c in writes_at] + [c + 1 for c in reads_at])
         while cycle < horizon or any(c >= cycle for c in self.events):
             events = self.events.pop(cycle, [])
+            self.lost_now = 0
             for kind, payload in events:
                 if kind == "capture":
                     self._capture(cycle, payload)
+            for kind, payload in events:
+                if kind == "lost":
+                    self._lost(payload)
+                elif kind == "lock":
+                    self._lock(cycle, *payload)
             for address, value in writes_at.get(cycle, []):
                 if not self.write(cycle, address, value):
                     self.write_errors.append((cycle, address, value))
@@ -615,4 +652,4 @@ class TimingRecoveryBank:
             "INTEGRATOR": [loop.integrator for loop in self.filters],
             "LOCK_COUNT": [loop.lock_count for loop in self.filters],
         }
-        return Result(self.lanes, self.flags, self.reads, self.write_errors, self.order_free, registers)
+        return Result(self.lanes, self.flags, self.reads, self.write_errors, self.order_free, self.losses, registers)

@@ -41,7 +41,8 @@ plusargs = [
   "+test=reset_traffic",
   "+test=reset_min",
   "+test=reset_apb",
-  "+test=random"
+  "+test=random",
+  "+test=lost"
 ]
 
 # Modes

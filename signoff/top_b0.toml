@@ -33,7 +33,8 @@ plusargs = [
   "+test=reset_traffic",
   "+test=reset_min",
   "+test=reset_apb",
-  "+test=random"
+  "+test=random",
+  "+test=lost"
 ]
 
 # What the outline shrink keeps of A0's routed top, both with release 1.3's

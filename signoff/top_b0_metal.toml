@@ -33,7 +33,8 @@ plusargs = [
   "+test=reset_traffic",
   "+test=reset_min",
   "+test=reset_apb",
-  "+test=random"
+  "+test=random",
+  "+test=lost"
 ]
 
 # Release 1.3 changes release 1.2's routed B0 in metal alone, with the same

@@ -8,6 +8,7 @@ package trb_model_pkg;
     int integrator;
     int accumulator;
     int count;
+    bit lost;
     bit integrator_saturated;
     bit output_saturated;
     bit accumulator_wrapped;
@@ -181,6 +182,7 @@ package trb_model_pkg;
     int u;
     int magnitude;
     next = state;
+    next.lost = 0;
     next.integrator_saturated = 0;
     next.output_saturated = 0;
     next.accumulator_wrapped = 0;
@@ -200,6 +202,7 @@ package trb_model_pkg;
       if (magnitude <= threshold) begin
         next.count = (state.count < 15) ? state.count + 1 : 15;
       end else begin
+        next.lost = (state.count >= 8);
         next.count = 0;
       end
     end else begin

@@ -12,6 +12,8 @@ module trb_tb;
   localparam int EARLY = 2;
   localparam int OUTPUT_LATENCY = 11;
   localparam int CAPTURE_DELAY = 74;
+  localparam int LOCK_DELAY = 75;
+  localparam int LOST_DELAY = 76;
   localparam int TIMING_DELAY = 79;
   localparam int PENDING_DELAY = 80;
   localparam real PCLK_PERIOD = 10.0;
@@ -110,6 +112,10 @@ module trb_tb;
   int lock_threshold;
   loop_state_t loop_state [4];
   History status_history;
+  longint status_edges [$];
+  logic [7:0] status_changes [$];
+  longint lost_set_edge [4];
+  int status_access_offset;
   History frame_error_history;
   History timing_history [4];
   History error_history [4];
@@ -164,6 +170,10 @@ module trb_tb;
   longint apb_end_edge;
   int apb_access_cycles;
   real apb_access_time;
+  longint apb_access_edge;
+  real apb_access_margin;
+  real clk_rise_time;
+  real clk_rise_period;
   real core_release_time;
   bit apb_busy;
 
@@ -223,6 +233,7 @@ module trb_tb;
       loop_state[lane].integrator = 0;
       loop_state[lane].accumulator = 0;
       loop_state[lane].count = 0;
+      loop_state[lane].lost = 0;
       loop_state[lane].integrator_saturated = 0;
       loop_state[lane].output_saturated = 0;
       loop_state[lane].accumulator_wrapped = 0;
@@ -232,6 +243,11 @@ module trb_tb;
     end
     lock_threshold = 256;
     status_history.add(edge_count, 0, 0);
+    status_edges.delete();
+    status_changes.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      lost_set_edge[lane] = -1000;
+    end
     frame_error_history.add(edge_count, 0, 0);
     frame_open = 0;
     frame_beats = 0;
@@ -351,13 +367,13 @@ module trb_tb;
   function automatic void process_loop_queue();
     ExpectedFrame f;
     longint capture;
-    logic [31:0] status;
+    logic [7:0] status;
     int error;
     int timing;
     while ((loop_queue.size() > 0) && loop_queue[0].resolved) begin
       f = loop_queue.pop_front();
       capture = f.complete_edge + CAPTURE_DELAY;
-      status = status_history.last_value();
+      status = '0;
       for (int lane = 0; lane < 4; lane++) begin
         error = f.error[f.choice][lane];
         error_trace[lane].push_back(error);
@@ -378,10 +394,12 @@ module trb_tb;
           pending_timing[lane].add(f.complete_edge + PENDING_DELAY, 32'(timing), 0);
         end
         status[lane] = (loop_state[lane].count >= 8);
+        status[4 + lane] = loop_state[lane].lost;
       end
-      if (status != status_history.last_value()) begin
-        status_history.add(capture, status, 0);
-      end
+      status_edges.push_back(f.complete_edge + LOCK_DELAY);
+      status_changes.push_back({4'b0, status[3:0]});
+      status_edges.push_back(f.complete_edge + LOST_DELAY);
+      status_changes.push_back(status);
       if (f.sweep) begin
         sweep_choice = f.choice;
         sweep_done++;
@@ -424,6 +442,30 @@ module trb_tb;
     end
   endfunction
 
+  // Lock bits at the edge that updates the lock count, and LOST one edge later
+  function automatic void apply_status();
+    logic [31:0] value;
+    logic [31:0] unknown;
+    logic [7:0] change;
+    while ((status_edges.size() > 0) && (status_edges[0] <= edge_count)) begin
+      void'(status_edges.pop_front());
+      change = status_changes.pop_front();
+      value = status_history.last_value();
+      unknown = status_history.last_unknown();
+      value[3:0] = change[3:0];
+      value[7:4] = value[7:4] | change[7:4];
+      unknown[7:4] = unknown[7:4] & ~change[7:4];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (change[4 + lane]) begin
+          lost_set_edge[lane] = edge_count;
+        end
+      end
+      if ((value != status_history.last_value()) || (unknown != status_history.last_unknown())) begin
+        status_history.add(edge_count, value, unknown);
+      end
+    end
+  endfunction
+
   // Model, once for every rising edge of clk
   function automatic void model_edge();
     if (!rst_n) begin
@@ -435,6 +477,7 @@ module trb_tb;
       return;
     end
     core_in_reset = 0;
+    apply_status();
     if (edges_since_rise < 1000) begin
       edges_since_rise++;
     end
@@ -454,8 +497,20 @@ module trb_tb;
     process_loop_queue();
   endfunction
 
+  // First clk edge after the access-phase pclk edge of the last transfer
   always @(posedge clk) begin
     edge_count++;
+    if ((apb_access_time > clk_rise_time) && ($realtime > apb_access_time)) begin
+      apb_access_edge = edge_count;
+      apb_access_margin = $realtime - apb_access_time;
+      if (apb_access_time - clk_rise_time < apb_access_margin) begin
+        apb_access_margin = apb_access_time - clk_rise_time;
+      end
+    end
+    if (clk_rise_time > 0.0) begin
+      clk_rise_period = $realtime - clk_rise_time;
+    end
+    clk_rise_time = $realtime;
     model_edge();
     ->model_done;
   end
@@ -726,17 +781,17 @@ module trb_tb;
     apb_call(write ? 1 : 0, address, wdata, immediate, rdata, error, status);
   endtask
 
-  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data, input bit immediate = 0);
     bit error;
     int status;
-    apb_call(2, address, 32'($urandom), 0, data, error, status);
+    apb_call(2, address, 32'($urandom), immediate, data, error, status);
   endtask
 
-  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data, input bit immediate = 0);
     logic [31:0] rdata;
     bit error;
     int status;
-    apb_call(3, address, data, 0, rdata, error, status);
+    apb_call(3, address, data, immediate, rdata, error, status);
   endtask
 
   initial begin
@@ -744,8 +799,8 @@ module trb_tb;
     forever begin
       wait (apb_busy);
       case (apb_kind)
-        2: serve_read(apb_address, apb_result_data, apb_result_error, apb_result_status);
-        3: serve_write(apb_address, apb_wdata, apb_result_error, apb_result_status);
+        2: serve_read(apb_address, apb_immediate, apb_result_data, apb_result_error, apb_result_status);
+        3: serve_write(apb_address, apb_wdata, apb_immediate, apb_result_error, apb_result_status);
         default: bus_transfer(apb_kind == 1, apb_address, apb_wdata, apb_result_data, apb_result_error, apb_result_status, apb_immediate);
       endcase
       apb_busy = 0;
@@ -780,7 +835,7 @@ module trb_tb;
     int lane;
     offset = {address[7:2], 2'b00};
     if (offset == 8'h00) begin
-      return {16'h5452, 8'h01, 8'(reach)};
+      return {16'h5452, 8'h02, 8'(reach)};
     end
     if (offset >= 8'h10 && offset <= 8'h2c) begin
       lane = (offset - 8'h10) / 8;
@@ -826,13 +881,14 @@ module trb_tb;
   endfunction
 
   // Read a register and check it against the model
-  task automatic serve_read(input logic [7:0] address, output logic [31:0] data, output bit error, output int status);
+  task automatic serve_read(input logic [7:0] address, input bit immediate, output logic [31:0] data, output bit error,
+                            output int status);
     History history;
     logic [31:0] expected;
     if (!core_ready() || !presetn) begin
       fail($sformatf("bench sequencing: read of 0x%02h while in reset", address));
     end
-    bus_transfer(0, address, 32'($urandom), data, error, status, 0);
+    bus_transfer(0, address, 32'($urandom), data, error, status, immediate);
     if (status != 0) begin
       return;
     end
@@ -871,7 +927,8 @@ module trb_tb;
   endtask
 
   // Write a register and follow it in the model
-  task automatic serve_write(input logic [7:0] address, input logic [31:0] data, output bit error, output int status);
+  task automatic serve_write(input logic [7:0] address, input logic [31:0] data, input bit immediate, output bit error,
+                             output int status);
     bit expected_error;
     int offset;
     logic [31:0] rdata;
@@ -894,7 +951,7 @@ module trb_tb;
       commit_pending = 1;
     end
 
-    bus_transfer(1, address, data, rdata, error, status, 0);
+    bus_transfer(1, address, data, rdata, error, status, immediate);
     loop_write_active = 0;
     commit_pending = 0;
     if (status != 0) begin
@@ -912,15 +969,48 @@ module trb_tb;
     apply_write(address, data);
   endtask
 
+  // Clear of LOST by a completed STATUS write, a loss at or after the write's core edge stays set
+  function automatic void clear_lost(logic [3:0] bits);
+    logic [31:0] value;
+    logic [31:0] unknown;
+    longint write_edge;
+    value = status_history.last_value();
+    unknown = status_history.last_unknown();
+    write_edge = (status_access_offset >= 0) ? apb_access_edge + status_access_offset : -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!bits[lane]) begin
+        continue;
+      end
+      if (write_edge >= 0) begin
+        if (lost_set_edge[lane] < write_edge) begin
+          value[4 + lane] = 1'b0;
+          unknown[4 + lane] = 1'b0;
+        end
+      end else if (lost_set_edge[lane] >= apb_start_edge) begin
+        unknown[4 + lane] = 1'b1;
+      end else begin
+        value[4 + lane] = 1'b0;
+        unknown[4 + lane] = 1'b0;
+      end
+    end
+    if ((value != status_history.last_value()) || (unknown != status_history.last_unknown())) begin
+      status_history.add(edge_count, value, unknown);
+    end
+  endfunction
+
   // Model effect of a completed write
   function automatic void apply_write(logic [7:0] address, logic [31:0] data);
     int offset;
     int lane;
+    int count;
     logic [31:0] value;
     logic [31:0] unknown;
     offset = {address[7:2], 2'b00};
     if ((offset == 8'h04) && data[0]) begin
       committed = staging.copy();
+    end
+    if (offset == 8'h08) begin
+      clear_lost(data[7:4]);
     end
     if (offset == 8'h0c) begin
       value = frame_error_history.last_value();
@@ -956,7 +1046,7 @@ module trb_tb;
         value = status_history.last_value();
         value[lane] = 1'b0;
         if (value != status_history.last_value()) begin
-          status_history.add(edge_count, value, 0);
+          status_history.add(edge_count, value, status_history.last_unknown());
         end
       end
     end
@@ -970,8 +1060,10 @@ module trb_tb;
     end
     if (offset >= 8'h70 && offset <= 8'h7c) begin
       lane = (offset - 8'h70) / 4;
+      // Keep the lock count, which a TIMING write leaves alone
+      count = loop_state[lane].count;
       loop_state[lane] = loop_step(loop_state[lane], 0, 0, 0, 0, 1, int'(data[15:0]), 0);
-      loop_state[lane].count = 0;
+      loop_state[lane].count = count;
       timing_history[lane].add(edge_count, {16'b0, data[15:0]}, 0);
       pending_timing[lane].add(edge_count, 32'(signed16(int'(data[15:0]))), 0);
     end
@@ -1110,7 +1202,7 @@ module trb_tb;
     bit error;
     int status;
     apb_transfer(0, 8'h00, 32'h0, data, error, status, 0);
-    if ((status != 0) || error || (data[31:8] != 24'h545201)) begin
+    if ((status != 0) || error || (data[31:8] != 24'h545202)) begin
       fail($sformatf("ID read 0x%08h pslverr %0b", data, error));
     end
     reach = int'(data[7:0]);
@@ -2300,6 +2392,378 @@ module trb_tb;
     end
   endtask
 
+  // Run lost
+  int lost_read_outcome [8];
+  int lost_read_meets;
+  int lost_write_meets;
+
+  // Zero bins, with a large band-edge error in the lanes set in losing
+  function automatic FrameData loss_frame(logic [3:0] losing, int idle_before);
+    FrameData frame;
+    FrameData edges;
+    int timing [4];
+    int polarity [4];
+    int start [4];
+    int gap [4];
+    next_timing(idle_before, timing);
+    for (int lane = 0; lane < 4; lane++) begin
+      polarity[lane] = 1;
+      start[lane] = 0;
+      gap[lane] = 56;
+    end
+    edges = traffic.quadrature_frame(timing, polarity, 500, start, gap);
+    frame = new();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (losing[lane]) begin
+        frame.words[lane] = edges.words[lane];
+      end
+    end
+    return frame;
+  endfunction
+
+  function automatic void push_zero_frames(int count);
+    FrameData frame;
+    frame = new();
+    for (int n = 0; n < count; n++) begin
+      push_frame(frame, 0, 0, 0);
+    end
+  endfunction
+
+  // Keep sending zero frames until every lane is locked
+  task automatic relock();
+    int needed;
+    forever begin
+      wait_quiet();
+      needed = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if ((loop_enable[lane]) && (8 - loop_state[lane].count > needed)) begin
+          needed = 8 - loop_state[lane].count;
+        end
+      end
+      if (needed <= 0) begin
+        break;
+      end
+      push_zero_frames(needed);
+    end
+  endtask
+
+  // Queue a loss whose LOST edge falls offset edges after the first clk edge past the access-phase pclk edge of a
+  // transfer that starts at the pclk falling edge start_time
+  task automatic plan_loss(input logic [3:0] losing, input int offset, output real start_time, output longint access_edge,
+                           output longint loss_edge);
+    real access_time;
+    real phase;
+    real margin;
+    longint last_beat;
+    int idle;
+    FrameData frame;
+    wait_source();
+    @(model_done);
+    start_time = last_pclk_rise + PCLK_PERIOD / 2.0;
+    forever begin
+      access_time = start_time + 1.5 * PCLK_PERIOD;
+      phase = (access_time - clk_rise_time) / clk_rise_period;
+      margin = (phase - $floor(phase)) * clk_rise_period;
+      if (clk_rise_period - margin < margin) begin
+        margin = clk_rise_period - margin;
+      end
+      access_edge = edge_count + longint'($floor(phase)) + 1;
+      last_beat = access_edge + offset - LOST_DELAY;
+      idle = int'(last_beat - 63 - edge_count - 1);
+
+      // Keep clear of a pclk edge that meets a clk edge, where the synchronizer's first sample is a race
+      if ((start_time > $realtime) && (idle >= 4) && (margin > 0.03)) begin
+        break;
+      end
+      start_time += PCLK_PERIOD;
+    end
+    frame = loss_frame(losing, idle);
+    push_idle(idle);
+    push_frame(frame, 0, 0, 0);
+    loss_edge = last_beat + LOST_DELAY;
+  endtask
+
+  // STATUS access that starts at a planned pclk falling edge
+  task automatic aligned_status(input bit write, input logic [31:0] value, input real start_time, input longint planned,
+                                output logic [31:0] data);
+    while ($realtime < start_time - 0.001) begin
+      @(negedge pclk);
+    end
+    if (write) begin
+      write_register(8'h08, value, 1);
+      data = '0;
+    end else begin
+      read_register(8'h08, data, 1);
+    end
+    if ((apb_access_edge != planned) || (apb_access_margin < 0.02)) begin
+      fail($sformatf("bench sequencing: access phase crossed at clk edge %0d, %0.3f ns from a clk edge, planned edge %0d",
+                     apb_access_edge, apb_access_margin, planned));
+    end
+  endtask
+
+  task automatic check_loss_edge(int lane, longint planned);
+    if (lost_set_edge[lane] != planned) begin
+      fail($sformatf("bench sequencing: lane %0d lost lock at edge %0d in the model, planned %0d", lane, lost_set_edge[lane], planned));
+    end
+  endtask
+
+  // Read STATUS offset edges from the loss, then read it again. The outcome is 2 with LOCKED n still set, 1 with
+  // LOCKED n clear and LOST n not yet set, and 0 with LOST n set.
+  task automatic lost_read_trial(int lane, int offset);
+    real start_time;
+    longint access_edge;
+    longint loss_edge;
+    logic [31:0] data;
+    int outcome;
+    relock();
+    plan_loss(4'(1 << lane), offset, start_time, access_edge, loss_edge);
+    aligned_status(0, 32'h0, start_time, access_edge, data);
+    check_loss_edge(lane, loss_edge);
+    outcome = data[lane] ? 2 : !data[4 + lane];
+    note($sformatf("lost: lane %0d, read crossing %0d edges before LOST sets: LOCKED %0b LOST %0b", lane, offset, data[lane], data[4 + lane]));
+    if (data[lane] && data[4 + lane]) begin
+      fail($sformatf("lost: read %0d edges from the loss of lane %0d gave LOCKED 1 with LOST 1", offset, lane));
+    end
+    lost_read_outcome[offset] = outcome;
+    if ((status_access_offset >= 0) && (access_edge + status_access_offset == loss_edge)) begin
+      if (outcome == 1) begin
+        lost_read_meets++;
+      end else begin
+        fail($sformatf("lost: read at the core edge that sets LOST %0d returned 0x%02h, expected LOCKED %0d and LOST %0d both clear",
+                       lane, data[7:0], lane, lane));
+      end
+    end
+    read_register(8'h08, data);
+    if (data[lane] || !data[4 + lane]) begin
+      fail($sformatf("lost: the read after the loss of lane %0d gave STATUS 0x%02h, expected LOCKED %0d clear and LOST %0d set", lane, data[7:0], lane, lane));
+    end
+    write_register(8'h08, 32'(1 << (4 + lane)));
+    push_zero_frames(2);
+  endtask
+
+  // Clear LOST offset edges from the loss, then read it
+  task automatic lost_write_trial(int lane, int offset);
+    real start_time;
+    longint access_edge;
+    longint loss_edge;
+    longint write_edge;
+    logic [31:0] data;
+    bit expected;
+    relock();
+    plan_loss(4'(1 << lane), offset, start_time, access_edge, loss_edge);
+    aligned_status(1, 32'(1 << (4 + lane)) | 32'h0000_000f, start_time, access_edge, data);
+    check_loss_edge(lane, loss_edge);
+    write_edge = apb_access_edge + status_access_offset;
+    expected = (loss_edge >= write_edge);
+    read_register(8'h08, data);
+    note($sformatf("lost: lane %0d, clear at core edge %0d, loss at %0d: LOST %0b", lane, write_edge, loss_edge, data[4 + lane]));
+    if (data[4 + lane] != expected) begin
+      fail($sformatf("lost: clear of lane %0d at core edge %0d with the loss at %0d left LOST %0b, expected %0b",
+                     lane, write_edge, loss_edge, data[4 + lane], expected));
+    end
+    if ((write_edge == loss_edge) && data[4 + lane]) begin
+      lost_write_meets++;
+    end
+    if (data[4 + lane]) begin
+      write_register(8'h08, 32'(1 << (4 + lane)));
+    end
+    push_zero_frames(2);
+  endtask
+
+  // STATUS read against the value the run expects, beside the model's own check
+  task automatic expect_status(logic [7:0] expected, string label);
+    logic [31:0] data;
+    read_register(8'h08, data);
+    if (data != 32'(expected)) begin
+      fail($sformatf("lost: STATUS 0x%08h %s, expected 0x%08h", data, label, 32'(expected)));
+    end
+  endtask
+
+  task automatic enable_loops();
+    for (int lane = 0; lane < 4; lane++) begin
+      write_register(8'h40 + 4 * lane, 32'h1);
+    end
+  endtask
+
+  task automatic test_lost();
+    logic [31:0] data;
+    int boundary;
+    bit consistent;
+    real start_time;
+    longint access_edge;
+    longint loss_edge;
+    bit loss_in_reset;
+
+    // Run each part in a fork of its own, which the simulator builds as a
+    // routine apart; as one routine its C++ took 20 minutes to compile
+    fork
+      begin
+        note("lost: register map version");
+        read_register(8'h00, data);
+        if (data[15:8] != 8'h02) begin
+          fail($sformatf("lost: ID bits 15:8 read 0x%02h, expected 0x02", data[15:8]));
+        end
+      end
+    join
+
+    fork
+      begin
+        note("lost: a loss sets LOST, which stays set across a relock");
+        set_loops(1, 0, 0);
+        relock();
+        expect_status(8'h0f, "with every lane locked");
+        push_frame(loss_frame(4'hf, 0), 0, 0, 0);
+        wait_quiet();
+        expect_status(8'hf0, "after a loss in every lane");
+        relock();
+        expect_status(8'hff, "after the relock");
+      end
+    join
+
+    fork
+      begin
+        note("lost: a clear takes only the bits written 1");
+        write_register(8'h08, 32'hffff_ff5f);
+        expect_status(8'haf, "after a clear of lanes 0 and 2");
+        write_register(8'h08, 32'h0000_000f);
+        expect_status(8'haf, "after a write of 0 to bits 7:4");
+        write_register(8'h08, 32'h0000_00a0);
+        expect_status(8'h0f, "after a clear of lanes 1 and 3");
+      end
+    join
+
+    fork
+      begin
+        note("lost: disabling a locked loop sets nothing");
+        write_register(8'h48, 32'h0);
+        expect_status(8'h0b, "after lane 2 was disabled");
+        write_register(8'h48, 32'h1);
+        push_zero_frames(3);
+        push_frame(loss_frame(4'h4, 0), 0, 0, 0);
+        wait_quiet();
+      end
+    join
+
+    fork
+      begin
+        note("lost: an error above the threshold at a lock count of 3 sets nothing");
+        expect_status(8'h0b, "after a large error in lane 2 before it locked again");
+      end
+    join
+
+    fork
+      begin
+        // Find the core edge of an access from reads that cross the loss
+        note("lost: STATUS reads swept across the loss");
+        lost_read_meets = 0;
+        lost_write_meets = 0;
+        for (int offset = 0; offset < 6; offset++) begin
+          lost_read_trial(offset % 4, offset);
+        end
+        boundary = -1;
+        consistent = 1;
+        for (int offset = 0; offset < 6; offset++) begin
+          if (lost_read_outcome[offset] == 1) begin
+            consistent = consistent && (boundary < 0);
+            boundary = offset;
+          end
+        end
+        for (int offset = 0; offset < 6; offset++) begin
+          if (lost_read_outcome[offset] != ((offset < boundary) ? 0 : (offset == boundary) ? 1 : 2)) begin
+            consistent = 0;
+          end
+        end
+        if (!consistent || (boundary <= 0) || (boundary >= 5)) begin
+          fail("lost: the reads across the loss did not show LOCKED falling one edge before LOST sets");
+        end else begin
+          status_access_offset = boundary;
+          note($sformatf("lost: an access takes effect at the %0dth clk edge after the first one past its access-phase pclk edge", boundary));
+          for (int lane = 0; lane < 4; lane++) begin
+            lost_read_trial(lane, boundary);
+          end
+
+          note("lost: STATUS clears swept across the loss edge");
+          for (int offset = 0; offset < 6; offset++) begin
+            lost_write_trial((offset + 1) % 4, offset);
+          end
+          for (int lane = 0; lane < 4; lane++) begin
+            lost_write_trial(lane, boundary);
+          end
+        end
+        note($sformatf("lost: %0d reads and %0d clears met the loss edge exactly", lost_read_meets, lost_write_meets));
+        if ((lost_read_meets == 0) || (lost_write_meets == 0)) begin
+          fail("lost: no read or no clear met the core edge that sets LOST");
+        end
+      end
+    join
+
+    fork
+      begin
+        note("lost: APB reset alone during traffic, with a loss while it is low");
+        relock();
+        push_frame(loss_frame(4'ha, 0), 0, 0, 0);
+        relock();
+        @(model_done);
+        push_zero_frames(2);
+        push_frame(loss_frame(4'h1, 0), 0, 0, 0);
+        loss_edge = edge_count + traffic.queue.size() + LOST_DELAY;
+        push_zero_frames(3);
+        loss_in_reset = 0;
+        fork
+          begin
+            while (edge_count < loss_edge) begin
+              @(model_done);
+            end
+            loss_in_reset = !presetn;
+          end
+        join_none
+        while (edge_count < loss_edge - 40) begin
+          @(model_done);
+        end
+        pulse_apb_reset(8, 1);
+        wait_quiet();
+        if (!loss_in_reset) begin
+          fail("bench sequencing: the loss of lane 0 did not fall inside the APB reset");
+        end
+        check_loss_edge(0, loss_edge);
+        expect_status(8'hbe, "after the APB reset");
+        check_all_registers();
+      end
+    join
+
+    fork
+      begin
+        note("lost: core reset alone in mid-frame, then a frame and an access in the first cycle after it");
+        push_zero_frames(4);
+        while (!frame_open || (frame_beats < 20)) begin
+          @(model_done);
+        end
+        pulse_core_reset(rand_range(16, 40), 1, 1);
+        wait_quiet();
+        expect_status(8'h00, "after the core reset");
+        check_all_registers();
+      end
+    join
+
+    fork
+      begin
+        note("lost: core reset asserted around the loss edge");
+        for (int offset = -3; offset <= 1; offset++) begin
+          enable_loops();
+          relock();
+          plan_loss(4'h8, 0, start_time, access_edge, loss_edge);
+          while (edge_count < loss_edge + offset - 1) begin
+            @(model_done);
+          end
+          pulse_core_reset(16, 0, 1);
+          wait_edges(8);
+          note($sformatf("lost: rst_n low from clk edge %0d, LOST would set at %0d", loss_edge + offset, loss_edge));
+          expect_status(8'h00, $sformatf("after a core reset low from %0d edges past the loss edge", offset));
+        end
+      end
+    join
+  endtask
+
   // Reference vectors of the model
   logic [21:0] phasor_vectors [0:1023];
   logic [159:0] block_vectors [0:33280];
@@ -2387,17 +2851,18 @@ module trb_tb;
     state.integrator = 0;
     state.accumulator = 0;
     state.count = 0;
+    state.lost = 0;
     for (int i = 1; i <= steps; i++) begin
       step = loop_vectors[i];
       state = loop_step(state, signed16(int'(step[15:0])), int'(step[27:16]), int'(step[39:28]), step[40], step[41],
                         int'(step[57:42]), int'(step[73:58]));
       if ((state.accumulator != int'(step[97:74])) || ((state.integrator & 24'hffffff) != int'(step[121:98])) ||
-          ((state.count >= 8) != step[122]) || (state.count != int'(step[126:123]))) begin
+          ((state.count >= 8) != step[122]) || (state.count != int'(step[126:123])) || (state.lost != step[127])) begin
         mismatches++;
         if (mismatches < 5) begin
-          fail($sformatf("model: loop step %0d gives A 0x%06h I 0x%06h count %0d, the vectors give A 0x%06h I 0x%06h locked %0b count %0d",
-                         i, state.accumulator, state.integrator & 24'hffffff, state.count,
-                         step[97:74], step[121:98], step[122], step[126:123]));
+          fail($sformatf("model: loop step %0d gives A 0x%06h I 0x%06h count %0d lost %0b, the vectors give A 0x%06h I 0x%06h locked %0b count %0d lost %0b",
+                         i, state.accumulator, state.integrator & 24'hffffff, state.count, state.lost,
+                         step[97:74], step[121:98], step[122], step[126:123], step[127]));
         end
         state.accumulator = int'(step[97:74]);
         state.integrator = int'(signed'(24'(step[121:98])));
@@ -2413,6 +2878,9 @@ module trb_tb;
   endtask
 
   // Test sequence
+  bit known_test;
+  bit bench_ready = 0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2465,6 +2933,12 @@ module trb_tb;
     for (int b = 0; b < 16; b++) begin
       flag_set_edge[b] = 0;
     end
+    status_access_offset = -1;
+    apb_access_time = 0.0;
+    apb_access_edge = 0;
+    apb_access_margin = 0.0;
+    clk_rise_time = 0.0;
+    clk_rise_period = 0.0;
     status_history = new(0);
     frame_error_history = new(0);
     for (int lane = 0; lane < 4; lane++) begin
@@ -2517,24 +2991,131 @@ module trb_tb;
     end
     read_reach();
 
-    case (test_name)
-      "workload": test_workload();
-      "loop": test_loop();
-      "timing": test_timing();
-      "grid": test_grid();
-      "frames": test_frames();
-      "saturation": test_saturation();
-      "commit": test_commit();
-      "reset_traffic": test_reset_traffic();
-      "reset_min": test_reset_min();
-      "reset_apb": test_reset_apb();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    known_test = 0;
+    known_test |= test_name == "workload";
+    known_test |= test_name == "loop";
+    known_test |= test_name == "timing";
+    known_test |= test_name == "grid";
+    known_test |= test_name == "frames";
+    known_test |= test_name == "saturation";
+    known_test |= test_name == "commit";
+    known_test |= test_name == "reset_traffic";
+    known_test |= test_name == "reset_min";
+    known_test |= test_name == "reset_apb";
+    known_test |= test_name == "random";
+    known_test |= test_name == "lost";
+    if (!known_test) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    bench_ready = 1;
+  end
+
+  // Start each test from an initial block of its own. The simulator then
+  // builds each as a routine apart, and with all of them in one block the
+  // C++ of that block took over 20 minutes to compile.
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "loop") begin
+      test_loop();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "timing") begin
+      test_timing();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "grid") begin
+      test_grid();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "frames") begin
+      test_frames();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "saturation") begin
+      test_saturation();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "commit") begin
+      test_commit();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_traffic") begin
+      test_reset_traffic();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "random") begin
+      test_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "lost") begin
+      test_lost();
+      end_run();
+    end
+  end
+
+  // Let the design settle after a test, then end the run
+  task automatic end_run();
     wait_quiet();
     wait_edges(20);
     finish_run();
-  end
+  endtask
 
   // Monitor the APB reset
   always @(posedge pclk) begin

@@ -137,6 +137,36 @@ module reset_xcheck_tb;
     check("apb_pslverr", apb_pslverr);
   endtask
 
+  // Read STATUS once after reset. Its LOST bits are plain registers that
+  // only the core reset's synchronous clear sets, so they must read 0.
+  task automatic read_status();
+    logic [31:0] data;
+    int waited;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = 8'h08;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 20);
+    data = apb_prdata;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 'x;
+    samples++;
+    if (waited < 20 && !$isunknown(data[7:0]) && data[7:4] == 4'b0) begin
+      $display("reset xcheck: STATUS read 0x%02h after reset, LOST clear", data[7:0]);
+    end else begin
+      unknown++;
+      $display("reset xcheck: STATUS read 0x%02h after reset in %0d pclk cycles, LOST must be 0", data[7:0], waited);
+    end
+  endtask
+
   // Assert both resets together from an unknown state, each for its
   // minimum length, then sample every control at each falling edge of its
   // clock from the end of its reset on
@@ -168,6 +198,7 @@ module reset_xcheck_tb;
         end
       end
     join
+    read_status();
     $display("reset xcheck: %0d samples of %0d controls over %0d clk and %0d pclk cycles, %0d unknown",
              samples, controls.num(), CORE_CHECK_CYCLES, APB_CHECK_CYCLES, unknown);
     if (unknown > 0) begin
