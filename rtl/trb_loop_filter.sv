@@ -13,7 +13,8 @@ module trb_loop_filter (
   input  logic [15:0] timing_value,
   output logic [15:0] timing_word,
   output logic [15:0] error,
-  output logic        locked
+  output logic        locked,
+  output logic        lock_lost
 );
 
   localparam logic signed [23:0] INTEGRAL_MAX = 24'sh7fffff;
@@ -191,5 +192,11 @@ module trb_loop_filter (
   end
 
   assign locked = lock_count[3];
+
+  // Register an error that ends the lock, a cycle after the count clears.
+  // No reset is needed, because the reset term is in the data.
+  always_ff @(posedge clk) begin
+    lock_lost <= rst_n && loop_enable && valid2 && locked && magnitude > {1'b0, lock_threshold};
+  end
 
 endmodule

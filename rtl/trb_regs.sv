@@ -27,6 +27,7 @@ module trb_regs
   input  logic [3:0][15:0] timing_word,
   input  logic [3:0][15:0] captured_error,
   input  logic [3:0]       locked,
+  input  logic [3:0]       lock_lost,
 
   // Frame error strobes
   input  logic [3:0]       flag_cut,
@@ -53,7 +54,7 @@ module trb_regs
   localparam logic [11:0] KP_DEFAULT = 12'd64;
   localparam logic [11:0] KI_DEFAULT = 12'd4;
   localparam logic [15:0] LOCK_THRESH_DEFAULT = 16'd256;
-  localparam logic [31:0] ID_VALUE = {16'h5452, 8'h01, 8'(SELECT_REACH)};
+  localparam logic [31:0] ID_VALUE = {16'h5452, 8'h02, 8'(SELECT_REACH)};
 
   logic                write_strobe;
   logic [5:0]          new_start;
@@ -63,6 +64,8 @@ module trb_regs
   logic                frame_error_write;
   logic [3:0][2:0]     frame_error;
   logic [3:0][2:0]     frame_error_set;
+  logic                status_write;
+  logic [3:0]          lost;
   logic                frame_error_clk;
   logic [7:0][19:0]    grid;
   logic [3:0][11:0]    window;
@@ -212,6 +215,22 @@ module trb_regs
     end
   end
 
+  // Sticky loss of lock, a set beats a clear in the same cycle. These are
+  // plain registers on the free clock with a synchronous clear, because the
+  // change is made in metal from spare flops, which have no reset and no
+  // clock gate.
+  assign status_write = write_strobe && address == STATUS_ADDRESS;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else if (status_write) begin
+      lost <= lock_lost | (lost & ~write_data[7:4]);
+    end else begin
+      lost <= lock_lost | lost;
+    end
+  end
+
   // Commit the staging registers in one cycle
   assign commit = write_strobe && address == CTRL_ADDRESS && write_data[0];
 
@@ -250,7 +269,7 @@ module trb_regs
         read_data = '0;
       end
       STATUS_ADDRESS: begin
-        read_data = 32'(locked);
+        read_data = 32'({lost, locked});
       end
       FRAME_ERR_ADDRESS: begin
         for (int n = 0; n < 4; n++) begin

@@ -74,6 +74,7 @@ module trb_top (
   logic [3:0]          timing_write;
   logic [3:0][15:0]    captured_error;
   logic [3:0]          locked;
+  logic [3:0]          lock_lost;
 
   // Reset synchronizers
   trb_reset_sync u_core_reset_sync (
@@ -210,7 +211,8 @@ module trb_top (
       .timing_value   (write_data[15:0]),
       .timing_word    (timing_word[n]),
       .error          (captured_error[n]),
-      .locked         (locked[n])
+      .locked         (locked[n]),
+      .lock_lost      (lock_lost[n])
     );
 
     trb_output_stage u_output_stage (
@@ -267,6 +269,7 @@ module trb_top (
     .timing_word    (timing_word),
     .captured_error (captured_error),
     .locked         (locked),
+    .lock_lost      (lock_lost),
     .flag_cut       (flag_cut),
     .flag_long      (flag_long),
     .flag_early     (flag_early)
