@@ -2501,6 +2501,85 @@ module trb_tb;
     end
   endtask
 
+  // Loop register write that starts at a planned pclk falling edge, outside the model's write path
+  task automatic aligned_loop_write(input logic [7:0] address, input logic [31:0] value, input real start_time,
+                                    input longint planned);
+    logic [31:0] rdata;
+    bit error;
+    int status;
+    while ($realtime < start_time - 0.001) begin
+      @(negedge pclk);
+    end
+    apb_transfer(1, address, value, rdata, error, status, 1);
+    if ((status != 0) || error) begin
+      fail($sformatf("lost: write of 0x%08h to 0x%02h ended with status %0d pslverr %0b", value, address, status, error));
+    end
+    if ((apb_access_edge != planned) || (apb_access_margin < 0.02)) begin
+      fail($sformatf("bench sequencing: access phase crossed at clk edge %0d, %0.3f ns from a clk edge, planned edge %0d",
+                     apb_access_edge, apb_access_margin, planned));
+    end
+  endtask
+
+  // Disable the loop (kind 0) or raise LOCK_THRESH to 0xffff (kind 1) offset edges before LOST would set. The loss
+  // stands when the write takes effect at the edge that clears the lock count or later.
+  task automatic lost_meet_trial(int lane, int offset, int kind);
+    real start_time;
+    longint access_edge;
+    longint loss_edge;
+    longint write_edge;
+    logic [31:0] data;
+    logic [31:0] value;
+    int count;
+    bit expected;
+    string label;
+    label = kind ? "LOCK_THRESH raise" : "disable";
+    relock();
+    count = loop_state[lane].count;
+    plan_loss(4'(1 << lane), offset, start_time, access_edge, loss_edge);
+    if (kind == 0) begin
+      aligned_loop_write(8'h40 + 4 * lane, 32'h0, start_time, access_edge);
+    end else begin
+      aligned_loop_write(8'h60, 32'h0000_ffff, start_time, access_edge);
+    end
+    check_loss_edge(lane, loss_edge);
+    write_edge = apb_access_edge + status_access_offset;
+    expected = (write_edge >= loss_edge - 1);
+
+    // Follow the write in the model, undoing the loss that it prevented
+    value = status_history.last_value();
+    if (kind == 0) begin
+      loop_enable[lane] = 0;
+      loop_state[lane].count = 0;
+      value[lane] = 1'b0;
+    end else begin
+      lock_threshold = 32'hffff;
+      if (!expected) begin
+        loop_state[lane].count = (count < 15) ? count + 1 : 15;
+        value[lane] = 1'b1;
+      end
+    end
+    if (!expected) begin
+      value[4 + lane] = 1'b0;
+      lost_set_edge[lane] = -1000;
+    end
+    status_history.add(edge_count, value, status_history.last_unknown());
+
+    read_register(8'h08, data);
+    note($sformatf("lost: lane %0d, %s at core edge %0d, LOST due at %0d: LOST %0b", lane, label, write_edge, loss_edge, data[4 + lane]));
+    if (data[4 + lane] != expected) begin
+      fail($sformatf("lost: %s of lane %0d at core edge %0d with LOST due at %0d left LOST %0b, expected %0b",
+                     label, lane, write_edge, loss_edge, data[4 + lane], expected));
+    end
+    wait_quiet();
+    if (kind == 0) begin
+      write_register(8'h40 + 4 * lane, 32'h1);
+    end else begin
+      write_register(8'h60, 32'h0000_0100);
+    end
+    write_register(8'h08, 32'h0000_00f0);
+    push_zero_frames(2);
+  endtask
+
   task automatic check_loss_edge(int lane, longint planned);
     if (lost_set_edge[lane] != planned) begin
       fail($sformatf("bench sequencing: lane %0d lost lock at edge %0d in the model, planned %0d", lane, lost_set_edge[lane], planned));
@@ -2653,6 +2732,32 @@ module trb_tb;
 
     fork
       begin
+        FrameData frame;
+        word_t rotated [64];
+        int timing [4];
+        int magnitude;
+        note("lost: an error equal to LOCK_THRESH keeps the lock, one above it ends it");
+        relock();
+        frame = loss_frame(4'h2, 0);
+        next_timing(0, timing);
+        traffic.rotate_block(frame.words[1], timing[1], rotated);
+        magnitude = band_edge(rotated, 0, 56);
+        magnitude = (magnitude < 0) ? -magnitude : magnitude;
+        write_register(8'h60, 32'(magnitude));
+        push_frame(frame, 0, 0, 0);
+        wait_quiet();
+        expect_status(8'h0f, $sformatf("after an error of magnitude %0d against a threshold of %0d", magnitude, magnitude));
+        write_register(8'h60, 32'(magnitude - 1));
+        push_frame(frame, 0, 0, 0);
+        wait_quiet();
+        expect_status(8'h2d, $sformatf("after an error of magnitude %0d against a threshold of %0d", magnitude, magnitude - 1));
+        write_register(8'h60, 32'h0000_0100);
+        write_register(8'h08, 32'h0000_0020);
+      end
+    join
+
+    fork
+      begin
         // Find the core edge of an access from reads that cross the loss
         note("lost: STATUS reads swept across the loss");
         lost_read_meets = 0;
@@ -2677,7 +2782,7 @@ module trb_tb;
           fail("lost: the reads across the loss did not show LOCKED falling one edge before LOST sets");
         end else begin
           status_access_offset = boundary;
-          note($sformatf("lost: an access takes effect at the %0dth clk edge after the first one past its access-phase pclk edge", boundary));
+          note($sformatf("lost: an access takes effect %0d clk edges after the first one past its access-phase pclk edge", boundary));
           for (int lane = 0; lane < 4; lane++) begin
             lost_read_trial(lane, boundary);
           end
@@ -2688,6 +2793,13 @@ module trb_tb;
           end
           for (int lane = 0; lane < 4; lane++) begin
             lost_write_trial(lane, boundary);
+          end
+
+          note("lost: loop disables and LOCK_THRESH raises swept across the edge that clears the lock count");
+          for (int kind = 0; kind < 2; kind++) begin
+            for (int offset = boundary; offset <= boundary + 3; offset++) begin
+              lost_meet_trial((offset + kind) % 4, offset, kind);
+            end
           end
         end
         note($sformatf("lost: %0d reads and %0d clears met the loss edge exactly", lost_read_meets, lost_write_meets));
