@@ -679,3 +679,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die, 80.7% routed
      - release_1_2.rst
+   * - trial before 68f8e15
+     - top
+     - metal patch routed on the routed database itself
+     - +32.5 (flow)
+     - 0
+     - +5.0 (FF, flow)
+     - 2,674
+     - 0
+     - 0; 93 other nets moved, M5 to M7 among them
+     - 54,876.9 die
+     - lost_patch.rst
+   * - trial before 68f8e15
+     - top
+     - metal patch in the scratch layout, layers M2 to M4
+     - +32.3 (flow)
+     - 0
+     - +5.3 (FF, flow)
+     - 2,674
+     - 0
+     - 0
+     - 54,876.9 die
+     - lost_patch.rst
+   * - 75b53d2
+     - top
+     - clean make signoff, metal patch on release 1.2, SIGNOFF PASS; flat hold -2.0 ps open
+     - +43.5
+     - 0
+     - +3.8 (FF)
+     - 2,674
+     - 0
+     - 0
+     - 54,876.9 die
+     - release_1_3.rst
+   * - 75b53d2
+     - top_b0
+     - clean make signoff, metal patch on release 1.2, SIGNOFF PASS (top_b0 and top_b0_metal)
+     - +25.7
+     - 0
+     - +1.9 (FF)
+     - 2,702
+     - 0
+     - 0
+     - 49,385.8 die
+     - release_1_3.rst
