@@ -36,19 +36,19 @@ Verdicts
      - ``--release``
    * - lane
      - SIGNOFF PASS, 28 passed
-     - see the release runs below
+     - PASS, 29 passed
    * - distributor
      - SIGNOFF PASS, 27 passed
-     - see below
+     - PASS, 28 passed
    * - top (A0 against release 1.2's A0)
      - SIGNOFF PASS, 30 passed
-     - see below
+     - PASS, 31 passed
    * - top_b0 (B0 against A0)
      - SIGNOFF PASS, 30 passed
-     - see below
+     - PASS, 31 passed
    * - top_b0_metal (B0 against release 1.2's B0)
      - SIGNOFF PASS, 30 passed
-     - see below
+     - PASS, 31 passed
 
 .. list-table::
    :header-rows: 1
@@ -190,4 +190,22 @@ The fix still to make is a spare delay in metal on the path, or a reference that
 Release runs
 ------------
 
-``signoff run --release`` ran on each configuration of the same build, each with its own ``--out``, while ``make signoff`` went on with the next configurations.
+``signoff run --release`` ran on each configuration of the same build, each with its own ``--out`` and ``-j 4``, as soon as ``make signoff`` had run that configuration, while it went on with the next.
+All five passed, each with the lock check and the record check against the figures that ``make signoff`` had recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS distributor: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS top: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS top_b0_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpts of each configuration's run, with the worst setup and hold paths of each mode and the release run's verdict, are in runs/signoff/.
+
+After the run
+-------------
+
+Commit 002cbc3, after this run, added a check at exactly the lock threshold and sweeps of a loop disable and a ``LOCK_THRESH`` raise across the edge that clears the lock count to the ``lost`` run (lost_tests.rst), which catch two faults made by hand that the run's version missed.
+It changes no RTL, layout or figure; the sign-off bench and coverage passed with it on the development build, and the mutants were not run again.
+The design's own bench (``design.json``) does not list the ``lost`` run, so at a release only the extra bench runs it: the design's bench alone catches 90% of the top's mutants (bar 85%).

@@ -11,7 +11,7 @@ The block comes in two revisions: A0, and B0, which gives the east tenth of A0's
 
 ## Release 1.3
 
-Release 1.3 is the current release, made from one clean `make signoff` at commit 75b53d2 in an empty build folder (runs/release_1_3.rst). The lane, the distributor, the top (A0), B0 against A0 (top_b0) and B0 against its own release 1.2 layout (top_b0_metal) all give SIGNOFF PASS, and every own check passes on both revisions but one: A0's flat timing misses hold by 2.0 ps on the scan input `scan_in[19]`, because the port budgets' reference register moved (signoff/pending). The release is therefore not signed off in full. The release runs of the sign-off command are recorded in runs/release_1_3.rst.
+Release 1.3 is the current release, made from one clean `make signoff` at commit 75b53d2 in an empty build folder (runs/release_1_3.rst). The lane, the distributor, the top (A0), B0 against A0 (top_b0) and B0 against its own release 1.2 layout (top_b0_metal) all give SIGNOFF PASS, and every own check passes on both revisions but one: A0's flat timing misses hold by 2.0 ps on the scan input `scan_in[19]`, because the port budgets' reference register moved (signoff/pending). The release is therefore not signed off in full. `signoff run --release` passes on all five configurations of that build.
 It adds a sticky loss-of-lock flag, made in the top's metal layers alone on release 1.2's routed tops:
 
 - `STATUS` bits 7:4 are `LOST`, one for each lane, set when the lane's lock detector loses lock by an error, cleared by writing 1 or by the core reset (W1C); `ID` bits 15:8 read 0x02. The interface document gives the register and the cases where requests meet; the specification's section on the loss-of-lock flag gives the cycle in which `LOST` sets.
