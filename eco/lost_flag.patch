@@ -105,6 +105,14 @@ spare	spare_24_INVx1_1	A=@u_apb_bridge.read_hold[9]$_DFFE_PP_/D Y=read_low_9	rea
 spare	spare_24_NAND2x1_0	A=id_idle B=read_low_9 Y=read_9	read hold bit 9 next, set at an ID read
 move	u_apb_bridge.read_hold[9]$_DFFE_PP_/D	read_9	read hold bit 9 takes the new term
 
+# Hold on scan input 19, whose first register is lane 3's kp_product[0][16]
+# beside spare group 08. The port budgets count from the hand-off's
+# reference register, which release 1.3's layout moved to one whose clock is
+# 6.2 ps earlier at FF; flat timing then missed hold on this path by 2.0 ps.
+# A spare buffer between the hold buffer and the scan input adds its delay.
+spare	spare_08_BUFx2_0	A=@lane_logic[3].u_loop_filter.kp_product[0][16]$_DFF_P_/SI Y=scan_in_19_held	scan input 19, hold delay
+move	lane_logic[3].u_loop_filter.kp_product[0][16]$_DFF_P_/SI	scan_in_19_held	scan input 19's first register takes the delayed input
+
 # Registers of the synthesized RTL that the spare flops stand for
 register	spare_01_SDFHx1_0	lane_logic[0].u_loop_filter.lock_lost$_SDFF_PP0_	lane 0 loss register
 register	spare_03_SDFHx1_0	lane_logic[1].u_loop_filter.lock_lost$_SDFF_PP0_	lane 1 loss register
