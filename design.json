@@ -68,7 +68,8 @@
       "+test=reset_traffic",
       "+test=reset_min",
       "+test=reset_apb",
-      "+test=random"
+      "+test=random",
+      "+test=lost"
     ]
   },
   "spec": "doc/spec.rst",
