@@ -112,7 +112,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence routed_equivalence routed_equivalence_run ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff small_picture spare_reach spare_picture
+	flat_timing floorplan_placed signoff small_picture spare_reach spare_picture patch_picture
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -383,6 +383,16 @@ spare_picture:
 	QT_QPA_PLATFORM=offscreen PICTURE=$(SPARE_PICTURE) PICTURE_ONLY='spare_*' PICTURE_RESOLUTION=0.25 \
 		DEF_FILE=$(BUILD_DIR)/final.def openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 \
 		| tee $(LOG_DIR)/spare_picture.log
+
+# a metal-only patch as a picture: the macros, the spare cells and the
+# wires of the nets that the patch routed or branched, half a micron a pixel
+PATCH_PICTURE ?= $(CURDIR)/runs/$(LEVEL)_patch.png
+patch_picture:
+	mkdir -p $(dir $(PATCH_PICTURE)) $(LOG_DIR)
+	cut -d' ' -f1 $(BUILD_DIR)/1_patched.routed $(BUILD_DIR)/1_patched.branches > $(BUILD_DIR)/patch_picture.nets
+	QT_QPA_PLATFORM=offscreen PICTURE=$(PATCH_PICTURE) PICTURE_ONLY='spare_*' PICTURE_NETS=$(BUILD_DIR)/patch_picture.nets \
+		PICTURE_RESOLUTION=0.25 DEF_FILE=$(BUILD_DIR)/final.def openroad -no_init -no_splash -exit \
+		$(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/patch_picture.log
 
 # simulation of the sources that SIM_LIST names, with SIM_TOP as the bench
 simulate:

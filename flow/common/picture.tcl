@@ -22,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
 # wires, where a picture of those cells alone is asked for
 if {[info exists ::env(PICTURE_ONLY)]} {
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && ![info exists ::env(PICTURE_NETS)]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -31,6 +31,32 @@ if {[info exists ::env(PICTURE_ONLY)]} {
       odb::dbInst_destroy $inst
     }
   }
+}
+
+# Keep only the wires of the nets named in a file, one a line (its first
+# word), where a picture of a patch's wiring is asked for
+if {[info exists ::env(PICTURE_NETS)]} {
+  set kept {}
+  set in [open $::env(PICTURE_NETS)]
+  while {[gets $in line] >= 0} {
+    set name [lindex [split [string trim $line]] 0]
+    if {$name ne ""} {
+      dict set kept [string map {\\ {}} $name] 1
+    }
+  }
+  close $in
+  set found 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $kept [string map {\\ {}} [$net getName]]]} {
+      incr found
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$found != [dict size $kept]} {
+    error "picture: $found of the [dict size $kept] nets in $::env(PICTURE_NETS) are in the layout"
+  }
+  puts "picture: wires of $found nets kept"
 }
 
 set resolution 0.15
