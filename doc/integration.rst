@@ -388,8 +388,12 @@ The change leaves every base layer as release 1.2 made it, so the base masks of 
 The list is what ``make masks_a0`` and ``make masks_b0`` find in the layouts, not a plan, and each release's run record gives the tables.
 The pin tables in ``handoff/``, the abstract (LEF) and the outline of both revisions are those of release 1.2, and the partitions' layouts, views and netlists are release 1.2's.
 The top's timing models, netlist, parasitics and GDS change, so take all of them from release 1.3's hand-off views.
-The change takes 61 of the top's 494 spare cells, among them 8 of its 52 spare flops, which ``handoff/spares/top_A0.tsv`` and ``handoff/spares/top_B0.tsv`` mark by their use.
+The change takes 62 of the top's 494 spare cells, among them 8 of its 52 spare flops, which ``handoff/spares/top_A0.tsv`` and ``handoff/spares/top_B0.tsv`` mark by their use.
 Those 8 flops now hold state, so scan patterns made for release 1.2 must be made again.
+One spare buffer delays ``scan_in[19]`` ahead of its chain's first register, for hold; the chain's order and length are unchanged.
+
+The hand-off constraints give each port budget against one register of the top, the one whose clock arrival lies nearest the mean over the three corners (the reference pin of each ``set_input_delay`` and ``set_output_delay``).
+The patch's new wires moved that choice in release 1.3: read the reference pins from release 1.3's constraints, not from release 1.2's.
 
 Hand-off views
 --------------

@@ -723,3 +723,25 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die
      - release_1_3.rst
+   * - 04185e1
+     - top
+     - clean make signoff, metal patch with scan input 19's delay, SIGNOFF PASS, every own check passed
+     - +43.5
+     - 0
+     - +3.8 (FF)
+     - 2,674
+     - 0
+     - 0
+     - 54,876.9 die
+     - release_1_3.rst
+   * - 04185e1
+     - top_b0
+     - clean make signoff, the same patch, SIGNOFF PASS (top_b0 and top_b0_metal), every own check passed
+     - +26.3
+     - 0
+     - +1.8 (FF)
+     - 2,702
+     - 0
+     - 0
+     - 49,385.8 die
+     - release_1_3.rst

@@ -27,9 +27,24 @@ The new netlist has eight registers more, ``u_regs.lost[3:0]`` and each loop fil
 - Read data bits 4 to 7 take ``LOST`` at an access of address 2, and bits 8 and 9 change the ``ID`` value, by gates between each read hold register's old D logic and its D pin.
   The decodes come from nets that the bridge and the register file already have (``access``, the write strobe, and the address decodes of 0 and 2).
 
-The patch lists 61 spares: 8 flops, 53 gates and buffers, and the six moved D pins of the read hold registers.
+The patch lists 62 spares: 8 flops, 54 gates and buffers, and seven moved pins: the six D pins of the read hold registers and one scan input (below).
 Every spare flop used runs on ``clk``, keeps its clock leaf, scan enable, scan input and its output on the chain; only its D input and the loads of its output change.
 ``register`` lines name the RTL register that each flop stands for.
+
+Hold on scan input 19
+---------------------
+
+The first release run of 1.3 (commit 75b53d2) missed hold by 2.0 ps in A0's flat timing, from ``scan_in[19]`` through its port buffer and ``hold8897`` into the scan input of lane 3's ``kp_product[0][16]``, which is the first register of chain 19.
+That data path is release 1.2's, where it had +4.3 ps.
+The port budgets count from the register whose clock arrival lies nearest the mean, taken over the three corners at once in the hand-off constraints, and the patch's new wires shifted the arrivals enough that the choice fell on ``lane_logic[1].u_loop_filter.filter_output[12]``, whose clock is 6.2 ps earlier at FF than that of release 1.2's choice.
+Sign-off's own timing, which takes the reference in each corner alone, had +4.1 ps on the path.
+
+The patch now puts ``spare_08_BUFx2_0``, free until then and 14 um from the register, between ``hold8897`` and that scan input, in both revisions.
+It adds one new net and reroutes the hold buffer's old net.
+In the development build, before the release run, flat timing passed on both revisions: least hold +3.4 ps in A0 (an FFT input into the distributor) and +1.1 ps in B0 (an APB input), neither on this path, and setup +23.7 ps; the patch's table gives the path +457.6 ps of setup slack at SS.
+The release run at 04185e1 gave the same figures (release 1.3's record).
+
+The reference register is chosen anew from each layout's clock arrivals, and this patch, which changed no cell or wire of the clock tree, moved it to a register 6.2 ps earlier at FF; a later metal-only change should expect the port budgets' arrivals to move as well, and run flat timing before its release run.
 
 Route
 -----

@@ -34,14 +34,14 @@ top,core_area_um2,54688.6
 top,die_area_um2,54876.9
 top,excepted_endpoints,2568
 top,exceptions,16
-top,hold_slack_ns,0.003796
+top,hold_slack_ns,0.003794
 top,max_delays_ns,0.8888
 top,period_ns,0.8888
-top,power_mw,86.1692
-top,setup_slack_ns,0.043509
+top,power_mw,86.1691
+top,setup_slack_ns,0.043511
 top,synth_cells,10819
 top,timed_endpoints,14396
-top,wire_length_um,316786
+top,wire_length_um,316807
 top_b0,bench_bins_per_cycle,32
 top_b0,bench_loop_latency_cycles,12
 top_b0,cell_area_um2,2469.37
@@ -49,14 +49,14 @@ top_b0,core_area_um2,49216.4
 top_b0,die_area_um2,49385.8
 top_b0,excepted_endpoints,2568
 top_b0,exceptions,16
-top_b0,hold_slack_ns,0.001916
+top_b0,hold_slack_ns,0.001754
 top_b0,max_delays_ns,0.8888
 top_b0,period_ns,0.8888
-top_b0,power_mw,86.1549
-top_b0,setup_slack_ns,0.025653
+top_b0,power_mw,86.1554
+top_b0,setup_slack_ns,0.026321
 top_b0,synth_cells,10819
 top_b0,timed_endpoints,14396
-top_b0,wire_length_um,299452
+top_b0,wire_length_um,299503
 top_b0_metal,bench_bins_per_cycle,32
 top_b0_metal,bench_loop_latency_cycles,12
 top_b0_metal,cell_area_um2,2469.37
@@ -64,11 +64,11 @@ top_b0_metal,core_area_um2,49216.4
 top_b0_metal,die_area_um2,49385.8
 top_b0_metal,excepted_endpoints,2568
 top_b0_metal,exceptions,16
-top_b0_metal,hold_slack_ns,0.001916
+top_b0_metal,hold_slack_ns,0.001754
 top_b0_metal,max_delays_ns,0.8888
 top_b0_metal,period_ns,0.8888
-top_b0_metal,power_mw,86.1549
-top_b0_metal,setup_slack_ns,0.025653
+top_b0_metal,power_mw,86.1554
+top_b0_metal,setup_slack_ns,0.026321
 top_b0_metal,synth_cells,10819
 top_b0_metal,timed_endpoints,14396
-top_b0_metal,wire_length_um,299452
+top_b0_metal,wire_length_um,299503

@@ -11,11 +11,11 @@ The block comes in two revisions: A0, and B0, which gives the east tenth of A0's
 
 ## Release 1.3
 
-Release 1.3 is the current release, made from one clean `make signoff` at commit 75b53d2 in an empty build folder (runs/release_1_3.rst). The lane, the distributor, the top (A0), B0 against A0 (top_b0) and B0 against its own release 1.2 layout (top_b0_metal) all give SIGNOFF PASS, and every own check passes on both revisions but one: A0's flat timing misses hold by 2.0 ps on the scan input `scan_in[19]`, because the port budgets' reference register moved (signoff/pending). The release is therefore not signed off in full. `signoff run --release` passes on all five configurations of that build.
+Release 1.3 is the current release, made from one clean `make signoff` at commit 04185e1 in an empty build folder (runs/release_1_3.rst). The lane, the distributor, the top (A0), B0 against A0 (top_b0) and B0 against its own release 1.2 layout (top_b0_metal) all give SIGNOFF PASS, every own check passes on both revisions, and `signoff run --release` passes on all five configurations of that build.
 It adds a sticky loss-of-lock flag, made in the top's metal layers alone on release 1.2's routed tops:
 
 - `STATUS` bits 7:4 are `LOST`, one for each lane, set when the lane's lock detector loses lock by an error, cleared by writing 1 or by the core reset (W1C); `ID` bits 15:8 read 0x02. The interface document gives the register and the cases where requests meet; the specification's section on the loss-of-lock flag gives the cycle in which `LOST` sets.
-- The change uses 61 of the top's 494 spare cells in both revisions, 8 of them spare flops, and moves the D pins of six read hold registers onto them (`eco/lost_flag.patch`; runs/lost_patch.rst). No cell is added, removed, moved or resized.
+- The change uses 62 of the top's 494 spare cells in both revisions, 8 of them spare flops, and moves the D pins of six read hold registers onto them (`eco/lost_flag.patch`; runs/lost_patch.rst). One of the 62, a buffer, delays the scan input `scan_in[19]` for hold, since the patch moved the register from which the port budgets count. No cell is added, removed, moved or resized. runs/top_patch.png and runs/top_b0_patch.png draw the patch's wires.
 - Only the masks M1, V1, M2, V2, M3, V3 and M4 differ from release 1.2's, in A0 and in B0; every base layer, V4 and up and M5 and up are unchanged (`make masks_a0`, `make masks_b0`).
 - `make signoff` rebuilds release 1.2 from its own sources (`make base`), holds it to release 1.2's netlists, DEFs and views byte for byte, and makes the patch on both revisions' routed tops. The lane and the distributor are release 1.2's.
 
@@ -76,14 +76,14 @@ Its record is runs/release.rst: the lane and the distributor signed off, and the
 
 ## Status
 
-Figures from release 1.3's clean run at commit 75b53d2 (runs/release_1_3.rst). The lane and the distributor are release 1.2's, rebuilt byte for byte, so their figures are those of release 1.2's run too.
+Figures from release 1.3's clean run at commit 04185e1 (runs/release_1_3.rst). The lane and the distributor are release 1.2's, rebuilt byte for byte, so their figures are those of release 1.2's run too.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | A0 | B0 |
 |---|---|---|
-| sign-off | SIGNOFF PASS for lane, distributor and top; `make signoff` fails on A0's flat hold alone (below) | SIGNOFF PASS for top_b0 and top_b0_metal |
-| core clock 1.125 GHz, setup uncertainty 27 ps | setup slack at SS: lane +24.1 ps, distributor +76.1 ps, top +43.5 ps | top +25.7 ps (partitions as A0) |
-| hold uncertainty 8 ps, at FF | lane +6.3 ps, distributor +7.3 ps, top +3.8 ps | top +1.9 ps |
-| flat timing across the hierarchy | setup +23.7 ps at SS; hold **-2.0 ps** at FF, `scan_in[19]` into a loop filter register (open) | setup +23.7 ps, hold +1.3 ps |
+| sign-off | SIGNOFF PASS for lane, distributor and top; every own check passes | SIGNOFF PASS for top_b0 and top_b0_metal; every own check passes |
+| core clock 1.125 GHz, setup uncertainty 27 ps | setup slack at SS: lane +24.1 ps, distributor +76.1 ps, top +43.5 ps | top +26.3 ps (partitions as A0) |
+| hold uncertainty 8 ps, at FF | lane +6.3 ps, distributor +7.3 ps, top +3.8 ps | top +1.8 ps |
+| flat timing across the hierarchy | setup +23.7 ps at SS; hold +3.4 ps at FF | setup +23.7 ps, hold +1.1 ps |
 | APB 100 MHz, uncertainty 0.3 ns, input 4.0 ns, output 4.5 ns | met | met |
 | FFT input delay 580 ps, lane output delay 400 ps | met | met |
 | scan shift mode at 100 MHz | met, every chain flushed | met, every chain flushed |
@@ -96,13 +96,13 @@ Figures from release 1.3's clean run at commit 75b53d2 (runs/release_1_3.rst). T
 | frozen outlines: lane 7,950, distributor 5,750, top 56,000 um2 | 7,850.8, 5,700.0, 54,876.9 | 49,385.8 (at most 0.9 of A0) |
 | layers: lane M5, distributor M6, top M7, M8/M9 power | met | met |
 | static drop at most 3% (top 2.0%, partitions 1.0%), 2 mW per buffer macro | lane 0.42%, distributor 0.19%; top 1.01% VDD, 1.10% VSS | top 1.01% VDD, 1.10% VSS |
-| power of the workload | lane 35.71 mW (10.98 mW without its macros), distributor 8.56 mW, top 86.17 mW | top 86.15 mW |
+| power of the workload | lane 35.71 mW (10.98 mW without its macros), distributor 8.56 mW, top 86.17 mW | top 86.16 mW |
 | DRC, LVS, equivalence | pass at every level; each level's routed netlist proven equal to the RTL, the patched top with the new RTL | pass; B0's netlist proven equal to A0's and to the RTL |
 | coverage 90% of lines and branches | lane 99.8% / 99.7%, distributor 100% / 100%, top 99.8% / 99.5% | as A0 |
 | mutants | lane 100% (control 85%), distributor 100% (95%), top 93.3% (85%); survivors in tb/README.rst | as A0 |
 | hold cells | lane 1,215, distributor 2,012, top 2,674 | top 2,702 |
 | spare cells, every register within 30 um of a group | lane 12 groups, distributor 9, top 26; 0.35%, 0.34% and 0.11% of the cores; 2.40, 1.69 and 5.20 uW of leakage at SS | top 26 groups, 0.12% |
-| metal-only change (release 1.3) | 61 spares used, 0 cells added, removed, resized or moved, 105 nets rerouted; masks M1, V1, M2, V2, M3, V3, M4 changed | the same spares and counts; the same masks |
+| metal-only change (release 1.3) | 62 spares used, 0 cells added, removed, resized or moved, 107 nets rerouted; masks M1, V1, M2, V2, M3, V3, M4 changed | the same spares and counts; the same masks |
 
 Timing and power through the SRAM macros rest on their typical-only model with a 10% derate and are estimates.
 Hold at the top is met with less than 4 ps on `pclk` paths into and inside the APB bridge, in sign-off and flat, beyond the APB clock's 300 ps of uncertainty; on the core clock the least hold at the top was +5.2 ps (A0) and +3.2 ps (B0) in release 1.2's sign-off, beyond its 8 ps.
