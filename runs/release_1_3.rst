@@ -6,6 +6,8 @@ It rebuilt release 1.2 from its own sources (``make base``), synthesized the new
 It wrote 22 GB and ended ``signoff: PASS, every configuration signed off and every own check passed``.
 It took 119 minutes, against 92 for the first run at 75b53d2 (below), because the release runs of each configuration ran beside it on the same 15 cores.
 
+The commits after 04185e1 add records, a script that writes the proofs' excerpt and the picture of the patch (``make patch_picture``), and change nothing that ``make signoff`` runs.
+
 The run recorded its figures (``--record``), because the patch moved the top's, so its record check reads N/A, and the release runs below compared against what it wrote.
 Against the first run at 75b53d2, A0's hold slack moved from +3.796 to +3.794 ps, its setup slack from +43.509 to +43.511 ps and its wire by 21 um; B0's setup slack from +25.653 to +26.321 ps, its hold slack from +1.916 to +1.754 ps and its wire by 51 um; power moved by less than 0.001 mW.
 
