@@ -60,9 +60,11 @@ ir_drop_pct = 2.0
 
 # Each lane draws its logic power in its own run (35.73 - 3 x 8.2 = 11.1 mW)
 # and 2 mW for each of its three buffer macros, as the drop requirement takes
-# them, with about 8% on the logic
+# them. The logic is taken as 14 mW, so that one lane layout is counted alike
+# in the 1.125 GHz and the 1.2 GHz grade (11.8 mW at 1.2 GHz, with room for
+# the faster grade's larger cells).
 [power]
-macro_mw.trb_lane = 18.0
+macro_mw.trb_lane = 20.0
 
 # Throughput and the timing loop, from the workload run of the testbench
 [[goal]]
