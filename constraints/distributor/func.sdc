@@ -1,9 +1,10 @@
 # Distributor timing, func mode
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] .. grade.tcl]
 
 # Core clock
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -26,8 +27,8 @@ set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# FFT bus, 580 ps late at the top pins
-set_input_delay {*}$outside -max 630 [get_ports {in_data[*] in_valid in_start}]
+# FFT bus, late by its input delay at the top pins and 50 ps of top wire
+set_input_delay {*}$outside -max [expr {$::fft_input_delay + 50}] [get_ports {in_data[*] in_valid in_start}]
 set_input_delay {*}$outside -min 0 [get_ports {in_data[*] in_valid in_start}]
 
 # Bins to the lanes

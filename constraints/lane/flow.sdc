@@ -1,9 +1,10 @@
 # Lane timing for the layout flow
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] .. grade.tcl]
 
 # Core clock
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

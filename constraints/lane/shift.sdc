@@ -1,6 +1,7 @@
 # Lane timing, scan shift mode
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] .. grade.tcl]
 
 # Core clock at the tester's shift rate
 create_clock -name clk -period 10000 [get_ports clk]

@@ -1,6 +1,7 @@
 # Top timing, scan shift mode
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] .. grade.tcl]
 
 # Core clock at the tester's shift rate
 create_clock -name clk -period 10000 [get_ports clk]
@@ -44,11 +45,11 @@ set apb [at_mean_arrival pclk]
 # Functional ports keep their func budgets, because the logic outside them is the same
 
 # FFT input bus
-set_input_delay {*}$core -max 580 [get_ports {fft_data[*] fft_valid fft_start}]
+set_input_delay {*}$core -max $::fft_input_delay [get_ports {fft_data[*] fft_valid fft_start}]
 set_input_delay {*}$core -min 0 [get_ports {fft_data[*] fft_valid fft_start}]
 
 # Lane outputs
-set_output_delay {*}$core -max 400 [get_ports lane*]
+set_output_delay {*}$core -max $::lane_output_delay [get_ports lane*]
 set_output_delay {*}$core -min 0 [get_ports lane*]
 
 # APB
@@ -79,17 +80,17 @@ set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
 # Both resets are asynchronous at the pins, and test mode takes them past their
 # synchronizers. Bound the route from each pin to one func core period and drop
 # its hold check.
-set_max_delay -ignore_clock_latency 888.8 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $::core_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB request, address and write data into the core
 # The core uses the held transfer two core cycles after the request reaches
 # its synchronizer at the earliest, so one func core period bounds every path.
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Acknowledge, read data and error back to the APB side
 # The bridge samples the held response two pclk cycles after the acknowledge
 # reaches its synchronizer, so one func core period bounds them with room to spare.
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $::core_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
