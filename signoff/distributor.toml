@@ -2,9 +2,6 @@
 include = "signoff/distributor.limits.toml"
 design = "designs/distributor.json"
 
-# Release 1.3 does not reopen the distributor: build/distributor is release 1.2's routed
-# distributor, rebuilt by make base from release 1.2's own sources and held to its
-# netlist and DEF
 [files]
 synth = "build/distributor/1_synth.v"
 def = "build/distributor/final.def"
@@ -50,14 +47,16 @@ plusargs = [
   "+test=random"
 ]
 
-# Modes
+# Modes, at the 1.125 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/distributor/func.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/distributor/shift.sdc"]
+vars = { GRADE = "1125" }
 
 # Port budgets, derived from the top's wires in the specification
 [[timing.port]]

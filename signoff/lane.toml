@@ -2,9 +2,6 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
-# Release 1.3 does not reopen the lane: build/lane is release 1.2's routed
-# lane, rebuilt by make base from release 1.2's own sources and held to its
-# netlist and DEF
 [files]
 synth = "build/lane/1_synth.v"
 def = "build/lane/final.def"
@@ -48,14 +45,16 @@ plusargs = [
   "+test=random"
 ]
 
-# Modes
+# Modes, at the 1.125 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/lane/func.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lane/shift.sdc"]
+vars = { GRADE = "1125" }
 
 # Port budgets, derived from the top's wires in the specification
 [[timing.port]]

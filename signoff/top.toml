@@ -2,20 +2,10 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
-# The routed top is release 1.2's with the metal-only patch; the
-# synthesized netlist is the new RTL's
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
-
-# Release 1.3 changes release 1.2's routed top in metal alone, with the
-# loss-of-lock flag made from its spares
-[frozen]
-start = "build/base_1_2/build/top/final.def"
-keep = ["ports", "base_layers", "clock_tree", "pins", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the patch rewires spare cells that release 1.2 placed and routes its nets on M2 to M4, with M1 and the vias V1 to V3 under them; every cell, the clock tree, the pins and every layer from V4 up stay as release 1.2 made them"
 
 # The testbench with the clock gate checks bound into the design, for coverage and mutants
 [[extra_bench]]
@@ -45,14 +35,16 @@ plusargs = [
   "+test=lost"
 ]
 
-# Modes
+# Modes, at the 1.125 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/top/func.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/top/shift.sdc"]
+vars = { GRADE = "1125" }
 
 # Port budgets that the limits leave open
 [[timing.port]]

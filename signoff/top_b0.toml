@@ -2,8 +2,7 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
-# B0 has no synthesis of its own, so its synthesized netlist is A0's, the
-# new RTL's
+# B0 has no synthesis of its own, so its synthesized netlist is A0's
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top_b0/final.def"
@@ -37,22 +36,23 @@ plusargs = [
   "+test=lost"
 ]
 
-# What the outline shrink keeps of A0's routed top, both with release 1.3's
-# patch. signoff/top_b0_metal.toml holds B0 to its own release 1.2 layout.
+# What the outline shrink keeps of A0's routed top
 [frozen]
 start = "build/top/final.def"
 keep = ["logic", "pins"]
 except = ["apb_*", "scan_*", "test_mode", "rst_n", "presetn", "pclk"]
 reason = "the east edge moves in by a tenth of A0's width, and its pins move with it in the same order, on the same layer and at the same y"
 
-# Modes
+# Modes, at the 1.125 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/top/func.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/top/shift.sdc"]
+vars = { GRADE = "1125" }
 
 # Port budgets that the limits leave open
 [[timing.port]]

@@ -1,13 +1,11 @@
-# Timing recovery bank top level, revision B0, against its release 1.2 layout
-include = "signoff/top.limits.toml"
-design = "design.json"
+# Timing recovery bank top level, 1.2 GHz grade
+include = "signoff/top_1200.limits.toml"
+design = "designs/top_1200.json"
 
-# B0 has no synthesis of its own, so its synthesized netlist is A0's, the
-# new RTL's
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top_b0/final.def"
-gds = "build/top_b0/final.gds"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 # The testbench with the clock gate checks bound into the design, for coverage and mutants
 [[extra_bench]]
@@ -37,22 +35,16 @@ plusargs = [
   "+test=lost"
 ]
 
-# Release 1.3 changes release 1.2's routed B0 in metal alone, with the same
-# patch as A0. signoff/top_b0.toml holds B0 to A0.
-[frozen]
-start = "build/base_1_2/build/top_b0/final.def"
-keep = ["ports", "base_layers", "clock_tree", "pins", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the patch rewires spare cells that release 1.2 placed and routes its nets on M2 to M4, with M1 and the vias V1 to V3 under them; every cell, the clock tree, the pins and every layer from V4 up stay as release 1.2 made them"
-
-# Modes
+# Modes, at the 1.2 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/top/func.sdc"]
+vars = { GRADE = "1200" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/top/shift.sdc"]
+vars = { GRADE = "1200" }
 
 # Port budgets that the limits leave open
 [[timing.port]]
@@ -78,12 +70,12 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["fft_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.58]
+input_ns = [0.0, 0.542]
 
 [[timing.port]]
 name = ["lane*"]
 modes = ["shift"]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["apb_*"]
@@ -97,14 +89,14 @@ name = "trb_lane"
 lef = "build/lane/views/trb_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/trb_lane_SS.lib", typical = "build/lane/views/trb_lane_TT.lib", fast = "build/lane/views/trb_lane_FF.lib" }
-report = "build/signoff/lane/report.json"
+report = "build/signoff/lane_1200/report.json"
 
 [[macro]]
 name = "trb_distributor"
 lef = "build/distributor/views/trb_distributor.lef"
 gds = "build/distributor/final.gds"
 lib = { slow = "build/distributor/views/trb_distributor_SS.lib", typical = "build/distributor/views/trb_distributor_TT.lib", fast = "build/distributor/views/trb_distributor_FF.lib" }
-report = "build/signoff/distributor/report.json"
+report = "build/signoff/distributor_1200/report.json"
 
 # Block buffer macro inside each lane
 [[macro]]
@@ -165,24 +157,12 @@ reason = "the layout flow swaps in scan flops and stitches the chains to the sca
 # Power of the workload run
 [power]
 mode = "func"
-# The chip's bumps on the M9 straps of each supply, as for A0, without the
-# VSS column at x = 329.0, which lies east of B0's edge
+# The chip's bumps, on the M9 straps of each supply, as the specification states
 sources.VDD = [["M9", 8.2, 12.0], ["M9", 51.4, 12.0], ["M9", 94.6, 12.0], ["M9", 137.8, 12.0], ["M9", 181.0, 12.0], ["M9", 224.2, 12.0], ["M9", 267.4, 12.0], ["M9", 310.6, 12.0], ["M9", 8.2, 55.2], ["M9", 51.4, 55.2], ["M9", 94.6, 55.2], ["M9", 137.8, 55.2], ["M9", 181.0, 55.2], ["M9", 224.2, 55.2], ["M9", 267.4, 55.2], ["M9", 310.6, 55.2], ["M9", 8.2, 98.4], ["M9", 51.4, 98.4], ["M9", 94.6, 98.4], ["M9", 137.8, 98.4], ["M9", 181.0, 98.4], ["M9", 224.2, 98.4], ["M9", 267.4, 98.4], ["M9", 310.6, 98.4], ["M9", 8.2, 141.6], ["M9", 51.4, 141.6], ["M9", 94.6, 141.6], ["M9", 137.8, 141.6], ["M9", 181.0, 141.6], ["M9", 224.2, 141.6], ["M9", 267.4, 141.6], ["M9", 310.6, 141.6]]
-sources.VSS = [["M9", 26.6, 12.0], ["M9", 69.8, 12.0], ["M9", 113.0, 12.0], ["M9", 156.2, 12.0], ["M9", 199.4, 12.0], ["M9", 242.6, 12.0], ["M9", 285.8, 12.0], ["M9", 26.6, 55.2], ["M9", 69.8, 55.2], ["M9", 113.0, 55.2], ["M9", 156.2, 55.2], ["M9", 199.4, 55.2], ["M9", 242.6, 55.2], ["M9", 285.8, 55.2], ["M9", 26.6, 98.4], ["M9", 69.8, 98.4], ["M9", 113.0, 98.4], ["M9", 156.2, 98.4], ["M9", 199.4, 98.4], ["M9", 242.6, 98.4], ["M9", 285.8, 98.4], ["M9", 26.6, 141.6], ["M9", 69.8, 141.6], ["M9", 113.0, 141.6], ["M9", 156.2, 141.6], ["M9", 199.4, 141.6], ["M9", 242.6, 141.6], ["M9", 285.8, 141.6]]
+sources.VSS = [["M9", 26.6, 12.0], ["M9", 69.8, 12.0], ["M9", 113.0, 12.0], ["M9", 156.2, 12.0], ["M9", 199.4, 12.0], ["M9", 242.6, 12.0], ["M9", 285.8, 12.0], ["M9", 329.0, 12.0], ["M9", 26.6, 55.2], ["M9", 69.8, 55.2], ["M9", 113.0, 55.2], ["M9", 156.2, 55.2], ["M9", 199.4, 55.2], ["M9", 242.6, 55.2], ["M9", 285.8, 55.2], ["M9", 329.0, 55.2], ["M9", 26.6, 98.4], ["M9", 69.8, 98.4], ["M9", 113.0, 98.4], ["M9", 156.2, 98.4], ["M9", 199.4, 98.4], ["M9", 242.6, 98.4], ["M9", 285.8, 98.4], ["M9", 329.0, 98.4], ["M9", 26.6, 141.6], ["M9", 69.8, 141.6], ["M9", 113.0, 141.6], ["M9", 156.2, 141.6], ["M9", 199.4, 141.6], ["M9", 242.6, 141.6], ["M9", 285.8, 141.6], ["M9", 329.0, 141.6]]
 
 # Address and data bits that no register reads
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word-aligned, so the interface ignores address bits 1 and 0, and no register has a field above bit 28 (GAIN_n's Ki ends at bit 27)"
-
-# Outline of B0: at most 0.9 of A0's die area (348.624 x 157.41 um), at A0's
-# height
-[[goal]]
-figure = "die_area_um2"
-max = 49389.2
-
-[[goal]]
-figure = "die_height_um"
-min = 157.41
-max = 157.41
