@@ -20,15 +20,6 @@ gatesyn ref --top "$TOP" $libs --remove-port "$SCAN_OUT" --findings in/ref.findi
 echo "eqcheck: netlist without $SCAN_OUT"
 python3 "$tools/strip_ports.py" "$NETLIST" "$SCAN_OUT" > in/net.v
 
-# A metal-only patch's registers are spare flops under spare names. The
-# copy that the checker reads takes the RTL's names from the patch, since
-# without a partner by name the checker finds no relation between the
-# registers and ends undecided.
-if [ -n "$REGISTER_NAMES" ]; then
-  echo "eqcheck: patch registers under their RTL names, from $REGISTER_NAMES"
-  python3 "$tools/rename_registers.py" in/net.v "$REGISTER_NAMES" > in/named.v
-  mv in/named.v in/net.v
-fi
 cp -r "$STAGES" in/stages
 
 {

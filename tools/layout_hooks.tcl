@@ -6,13 +6,3 @@
 if {[info exists ::crosstalk_repair] && !$::crosstalk_repair} {
   set_signoff_parts -noise_cures 0
 }
-
-# Keep nets to a range of routing layers, for a metal-only patch
-proc keep_net_layers {layers nets} {
-  set_net_routing -layers $layers $nets
-}
-
-# Count opens, dead ends, rings and overlaps of the wiring
-proc wiring_faults {} {
-  return [check_wiring]
-}

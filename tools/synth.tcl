@@ -23,7 +23,11 @@ set_design_rules -same_polarity
 set_tie_cells -per_port
 set_thread_count $::env(THREADS)
 
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+# The constraints source the grade file beside them and the sign-off
+# helper. Each read may open one more folder to those read after it, so the
+# grade file is read first with the helper's folder.
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_CONSTRAINTS_DIR)/grade.tcl
+read_sdc -read_dir $::env(SYNTH_CONSTRAINTS_DIR) $::env(SYNTH_SDC)
 
 # keep every instantiated clock gate
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
