@@ -8,6 +8,10 @@ THREADS_distributor = 4
 THREADS_top = 8
 THREADS = $(or $(THREADS_$(LEVEL)),8)
 FLOW_HOME ?= /opt/orfs/flow
+# Core clock grade that the layout is built for, in MHz. One layout serves
+# both grades, so it is built for the faster one.
+GRADE ?= 1200
+GRADE_FILE = $(CURDIR)/constraints/grade.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
@@ -97,7 +101,7 @@ CLOCKS = $(or $(CLOCKS_$(LEVEL)),clk)
 # the constraints source the sign-off command's procedures from here
 SDC_HELPER_DIR = /opt/signoff
 
-export LEVEL TOP THREADS BUILD_DIR REPORT_DIR FLOW_DIR PLATFORM_DIR SDC_FILE
+export GRADE LEVEL TOP THREADS BUILD_DIR REPORT_DIR FLOW_DIR PLATFORM_DIR SDC_FILE
 export LIB_FILES LEF_FILES DONT_USE LIB_FILES_FAST LIB_FILES_TYPICAL
 
 include tools/tools.mk
@@ -112,7 +116,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence routed_equivalence routed_equivalence_run ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff small_picture spare_reach spare_picture patch_picture
+	flat_timing floorplan_placed signoff small_picture spare_reach spare_picture
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -120,7 +124,7 @@ SHELL = /bin/bash
 define stage_begin
 @mkdir -p $(LOG_DIR) $(REPORT_DIR)
 stamp=$(BUILD_DIR)/$(1).stamp
-digest=$$({ sha256sum $(2) | cut -c1-64; echo "$(THREADS) $(STAGE_KEY)"; } | sha256sum | cut -c1-64)
+digest=$$({ sha256sum $(2) | cut -c1-64; echo "$(THREADS) $(GRADE) $(STAGE_KEY)"; } | sha256sum | cut -c1-64)
 if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then
   echo "$(LEVEL) $(1): up to date"
   exit 0
@@ -137,7 +141,7 @@ endef
 
 COMMON = $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/landings.tcl \
 	$(FLOW_DIR)/common/spares.tcl \
-	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE) $(PARTITION_VIEW_FILES) $(LAYOUT_HOOKS)
+	$(FLOW_DIR)/$(LEVEL)/settings.tcl $(SDC_FILE) $(GRADE_FILE) $(PARTITION_VIEW_FILES) $(LAYOUT_HOOKS)
 LEVEL_FILE = $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1).*)
 
 # $(1) stage script, $(2) stage
@@ -146,7 +150,7 @@ $(PNR) $(FLOW_DIR)/common/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
 synth: $(PARTITION_VIEW_FILES)
-	$(call stage_begin,1_synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILE) $(FUNC_SDC_FILE) tools/synth.tcl tools/tools.mk \
+	$(call stage_begin,1_synth,$(DESIGN_FILE) $(RTL_FILES) $(SDC_FILE) $(FUNC_SDC_FILE) $(GRADE_FILE) tools/synth.tcl tools/tools.mk \
 		$(FLOW_DIR)/common/netlist_report.tcl $(FLOW_DIR)/common/report.tcl $(PARTITION_VIEW_FILES),$(BUILD_DIR)/1_synth.v)
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
 	$(PNR) $(FLOW_DIR)/common/netlist_report.tcl 2>&1 | tee -a $(LOG_DIR)/1_synth.log
@@ -280,34 +284,70 @@ routed_equivalence: drt
 
 routed_equivalence_run: EQ_NETLIST = $(BUILD_DIR)/final.v
 routed_equivalence_run: EQ_DIR = $(BUILD_DIR)/routed_equivalence
-# the top's patch registers, which keep their spare names in the layout
-routed_equivalence_run: EQ_REGISTER_NAMES = $(if $(filter top,$(LEVEL)),$(METAL_PATCH))
 routed_equivalence_run:
-	$(call stage_begin,16_equivalence,$(EQ_NETLIST) $(EQ_REGISTER_NAMES) $(DESIGN_FILE) $(RTL_FILES) $(MACRO_LIBS) \
+	$(call stage_begin,16_equivalence,$(EQ_NETLIST) $(DESIGN_FILE) $(RTL_FILES) $(MACRO_LIBS) \
 		tools/equivalence.sh tools/strip_ports.py tools/tools.mk,$(BUILD_DIR)/16_equivalence.ok)
 	rm -f $(BUILD_DIR)/16_equivalence.ok
 	$(EQUIVALENCE_RUN) 2>&1 | tee $(LOG_DIR)/16_equivalence.log
 	touch $(BUILD_DIR)/16_equivalence.ok
 	$(call stage_end,16_equivalence)
 
-# Continuous integration. The function checks of every level, the mutants
-# and the coverage, the lane's flow through global placement with its
-# checks and its proof, and the early sign-off of every level. The top is synthesized on the
-# views of the placed partitions, which CI builds in a minute.
+# Continuous integration, at the 1.2 GHz grade that the layout is built
+# for: the lock of every configuration, the function checks of every level
+# side by side, then the mutants and the coverage beside the lane's flow
+# through global placement with its checks and its proof, and the early
+# sign-off of every level. The top is synthesized on the views of the
+# placed partitions, which CI builds in a minute. Each job writes its own
+# log, printed when it ends, and every job runs after a miss.
 CI_OUT = build/signoff_ci
+CI_CONFIGS = lane distributor top top_b0 lane_1200 distributor_1200 top_1200 top_b0_1200
+CI_LEVELS = lane_1200 distributor_1200 top_1200
+CI_MUTANT_THREADS = 8
 ci:
+	mkdir -p $(CI_OUT)
+	failed=""
+	ci_wait() {
+	  for job in "$$@"; do
+	    wait "$${pid[$$job]}" || failed="$$failed $$job"
+	    echo "ci: $$job ended"
+	    cat $(CI_OUT)/$$job.log
+	  done
+	}
+	declare -A pid
+
 	$(MAKE) model
-	for level in lane distributor top; do
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level
+	for config in $(CI_CONFIGS); do
+	  signoff run signoff/$$config.toml --only lock --out $(CI_OUT)/$${config}_lock || failed="$$failed lock:$$config"
 	done
-	signoff run signoff/top.toml --only mutants,coverage -j $(THREADS) --out $(CI_OUT)/mutants
-	$(MAKE) LEVEL=lane ci-level
-	$(MAKE) LEVEL=distributor checks placed_views
-	$(MAKE) LEVEL=lane placed_views
-	$(MAKE) LEVEL=top PARTITION_VIEWS=views_placed synth
-	signoff run signoff/lane.toml --early build/lane/8_gplace.def --out $(CI_OUT)/lane_early
-	signoff run signoff/distributor.toml --early build/distributor/8_gplace.def --out $(CI_OUT)/distributor_early
-	signoff run signoff/top.toml --early build/top/1_synth.v --out $(CI_OUT)/top_early
+
+	# function checks of every level side by side
+	for config in $(CI_LEVELS); do
+	  signoff run signoff/$$config.toml --only design,bench --out $(CI_OUT)/$$config > $(CI_OUT)/$$config.log 2>&1 &
+	  pid[$$config]=$$!
+	done
+	ci_wait $(CI_LEVELS)
+
+	# mutants and coverage beside the flow
+	signoff run signoff/top_1200.toml --only mutants,coverage -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/mutants \
+	  > $(CI_OUT)/mutants.log 2>&1 &
+	pid[mutants]=$$!
+	{
+	  $(MAKE) LEVEL=lane ci-level
+	  $(MAKE) LEVEL=distributor checks placed_views
+	  $(MAKE) LEVEL=lane placed_views
+	  $(MAKE) LEVEL=top PARTITION_VIEWS=views_placed synth
+	  signoff run signoff/lane_1200.toml --early build/lane/8_gplace.def --out $(CI_OUT)/lane_early
+	  signoff run signoff/distributor_1200.toml --early build/distributor/8_gplace.def --out $(CI_OUT)/distributor_early
+	  signoff run signoff/top_1200.toml --early build/top/1_synth.v --out $(CI_OUT)/top_early
+	} > $(CI_OUT)/flow.log 2>&1 &
+	pid[flow]=$$!
+	ci_wait flow mutants
+
+	if [ -n "$$failed" ]; then
+	  echo "ci: FAIL ($${failed# })"
+	  exit 1
+	fi
+	echo "ci: PASS"
 
 ci-level: checks equivalence
 
@@ -384,16 +424,6 @@ spare_picture:
 		DEF_FILE=$(BUILD_DIR)/final.def openroad -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl 2>&1 \
 		| tee $(LOG_DIR)/spare_picture.log
 
-# a metal-only patch as a picture: the macros, the spare cells and the
-# wires of the nets that the patch routed or branched, half a micron a pixel
-PATCH_PICTURE ?= $(CURDIR)/runs/$(LEVEL)_patch.png
-patch_picture:
-	mkdir -p $(dir $(PATCH_PICTURE)) $(LOG_DIR)
-	cut -d' ' -f1 $(BUILD_DIR)/1_patched.routed $(BUILD_DIR)/1_patched.branches > $(BUILD_DIR)/patch_picture.nets
-	QT_QPA_PLATFORM=offscreen PICTURE=$(PATCH_PICTURE) PICTURE_ONLY='spare_*' PICTURE_NETS=$(BUILD_DIR)/patch_picture.nets \
-		PICTURE_RESOLUTION=0.25 DEF_FILE=$(BUILD_DIR)/final.def openroad -no_init -no_splash -exit \
-		$(FLOW_DIR)/common/picture.tcl 2>&1 | tee $(LOG_DIR)/patch_picture.log
-
 # simulation of the sources that SIM_LIST names, with SIM_TOP as the bench
 simulate:
 	$(SIM_RUN)
@@ -429,17 +459,17 @@ spare_reach:
 floorplan_placed:
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(BUILD_DIR)/9_dplace.def --lef $(LEF_FILES)
 
-# Sign-off from a clean checkout. Release 1.2's levels are rebuilt from its
-# own sources and held to its netlists and DEFs, the new RTL's top is
-# synthesized for the proofs, and the metal-only patch is made on both
-# revisions' routed tops. Then come the proofs, the mask comparisons, the
-# hand-off views, the sign-off command on each configuration in turn, and
-# the project's own checks on both revisions. Every run and check goes
-# ahead after a miss, and the target fails at the end unless every
-# configuration gives SIGNOFF PASS and every check passes.
+# Sign-off from a clean checkout: every level to GDS at the 1.2 GHz grade,
+# the partitions side by side and their views before the top, revision B0
+# from A0's routed top with its proof, the proofs of the routed netlists,
+# the hand-off views of both revisions and grades, the sign-off command on
+# each configuration of both grades in turn, then the project's own checks
+# on both revisions at both grades. Every run and check goes ahead after a
+# miss, and the target fails at the end unless every configuration gives
+# SIGNOFF PASS and every check passes.
 TOP_PARTITION_VIEWS := $(shell sed -n 's/^set partition_views //p' $(FLOW_DIR)/top/settings.tcl)
 SIGNOFF_RUNS = $(CURDIR)/build/signoff
-SIGNOFF_CONFIGS = lane distributor top top_b0 top_b0_metal
+SIGNOFF_CONFIGS = lane distributor top top_b0 lane_1200 distributor_1200 top_1200 top_b0_1200
 SIGNOFF_ARGS ?=
 signoff:
 	failed=""
@@ -450,25 +480,25 @@ signoff:
 
 	# A fresh checkout has no build folder yet
 	mkdir -p build
-	$(MAKE) --no-print-directory base
-	$(MAKE) --no-print-directory LEVEL=top synth
-	$(MAKE) --no-print-directory metal
 
-	# proofs of every routed netlist: the partitions as release 1.2 made
-	# them, both revisions' tops with the new RTL, and B0 against A0
-	for level in lane distributor; do
-	  run_check routed_equivalence_$$level $(MAKE) --no-print-directory LEVEL=$$level \
-	    BUILD_DIR=$(CURDIR)/build/$$level routed_equivalence_run
+	# partitions side by side, then the top and B0
+	$(MAKE) --no-print-directory LEVEL=lane gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS)) > build/lane.make.log 2>&1 &
+	lane=$$!
+	$(MAKE) --no-print-directory LEVEL=distributor gds views $(VIEW_TARGET_$(TOP_PARTITION_VIEWS)) \
+	  > build/distributor.make.log 2>&1 &
+	distributor=$$!
+	wait $$lane
+	wait $$distributor
+	tail -n 3 build/lane.make.log build/distributor.make.log
+	$(MAKE) --no-print-directory LEVEL=top gds
+	$(MAKE) --no-print-directory b0
+
+	# proofs of every routed netlist with the RTL, and of B0 against A0
+	run_check b0_equivalence $(MAKE) --no-print-directory b0_equivalence
+	for level in lane distributor top; do
+	  run_check routed_equivalence_$$level $(MAKE) --no-print-directory LEVEL=$$level routed_equivalence
 	done
-	run_check routed_equivalence_top $(MAKE) --no-print-directory LEVEL=top routed_equivalence_run
-	run_check routed_equivalence_b0 $(B0_MAKE) EQ_STAGES=$(CURDIR)/build/top/stages routed_equivalence_run
-	run_check b0_equivalence $(B0_MAKE) b0_proof
-
-	# masks of each revision against release 1.2's, and the check's bad input
-	run_check masks_a0 $(MAKE) --no-print-directory masks_a0
-	run_check masks_b0 $(MAKE) --no-print-directory masks_b0
-	run_check masks_cases $(MAKE) --no-print-directory masks_cases MASKS_NEW=$(CURDIR)/build/top/final.gds \
-	  MASKS_ALLOW=$(METAL_MASKS)
+	run_check routed_equivalence_b0 $(MAKE) --no-print-directory b0_routed_equivalence
 	run_check handoff $(MAKE) --no-print-directory handoff_top
 	mkdir -p $(SIGNOFF_RUNS)
 
@@ -480,8 +510,9 @@ signoff:
 	  tail -n 1 $(SIGNOFF_RUNS)/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff:$$config"
 	done
 
-	# own checks of what the command does not measure, on both revisions,
-	# and the tables of spares for the next metal-only change
+	# own checks of what the command does not measure, on both revisions
+	# and at both grades, and the tables of spares for a later metal-only
+	# change
 	run_check own_checks_a0 $(MAKE) --no-print-directory own_checks_a0
 	run_check own_checks_b0 $(MAKE) --no-print-directory own_checks_b0
 	run_check spares_handoff $(MAKE) --no-print-directory spares_handoff

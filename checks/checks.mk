@@ -9,16 +9,15 @@ OWN_CONFIG_a0 ?= signoff/top.toml
 OWN_CONFIG_b0 ?= signoff/top_b0.toml
 OWN_RUN_a0 ?= $(CURDIR)/build/signoff/top
 OWN_RUN_b0 ?= $(CURDIR)/build/signoff/top_b0
-# The metal-only patch moves no cell, so the placement, its floorplan and its
-# chains are release 1.2's
-OWN_PLACED_a0 ?= $(BASE_BUILD)/top
-OWN_CHAINS_a0 ?= $(OWN_PLACED_a0)/8_gplace.chains
+OWN_CHAINS_a0 ?= $(OWN_TOP_a0)/8_gplace.chains
 OWN_CHAINS_b0 ?= $(OWN_CHAINS_a0)
 OWN_CHECKS_a0 ?= $(CURDIR)/build/checks
 OWN_CHECKS_b0 ?= $(CURDIR)/build/checks_b0
-OWN_HANDOFF_SDC_a0 ?= $(CURDIR)/build/handoff/A0/trb_top_func.sdc
-OWN_HANDOFF_SDC_b0 ?= $(CURDIR)/build/handoff/B0/trb_top_func.sdc
+OWN_HANDOFF_a0 ?= $(CURDIR)/build/handoff/A0
+OWN_HANDOFF_b0 ?= $(CURDIR)/build/handoff/B0
 OWN_PARTITION_RUNS ?= $(CURDIR)/build/signoff
+# the grades, each as the suffix of its configurations and hand-off files
+OWN_GRADES = 1125: 1200:_1200
 
 .PHONY: own_checks_a0 own_checks_b0 own_floorplan_b0 spares spares_cases spares_case spares_handoff
 
@@ -47,10 +46,14 @@ run_check scan_shift $(PYTHON) checks/scan_shift.py $(if $(filter b0,$(1)),--lev
   --netlist top=$(OWN_TOP_$(1))/final.v --record top=$(OWN_CHAINS_$(1)) --work $(OWN_CHECKS_$(1))/scan_shift
 run_check reset_xcheck_gates $(PYTHON) checks/reset_xcheck.py --gates --threads $(THREADS) \
   --netlist top=$(OWN_TOP_$(1))/final.v --work $(OWN_CHECKS_$(1))/reset_xcheck_gates
-run_check flat_timing env FLAT_LANE_RUN=$(OWN_PARTITION_RUNS)/lane \
-  FLAT_DISTRIBUTOR_RUN=$(OWN_PARTITION_RUNS)/distributor FLAT_TOP_RUN=$(OWN_RUN_$(1)) \
-  FLAT_HANDOFF_SDC=$(OWN_HANDOFF_SDC_$(1)) FLAT_REPORTS=$(OWN_CHECKS_$(1))/flat_timing FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" \
-  FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" $(PNR) $(CURDIR)/checks/flat_timing.tcl
+for grade in $(OWN_GRADES); do
+  suffix=$${grade#*:}
+  run_check flat_timing$$suffix env GRADE=$${grade%%:*} FLAT_LANE_RUN=$(OWN_PARTITION_RUNS)/lane$$suffix \
+    FLAT_DISTRIBUTOR_RUN=$(OWN_PARTITION_RUNS)/distributor$$suffix FLAT_TOP_RUN=$(OWN_RUN_$(1))$$suffix \
+    FLAT_HANDOFF_SDC=$(OWN_HANDOFF_$(1))/trb_top_func$$suffix.sdc FLAT_REPORTS=$(OWN_CHECKS_$(1))/flat_timing$$suffix \
+    FLAT_SLOW_LIBS="$(CELL_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FAST_LIBS="$(call corner_libs,FF) $(FLAT_MACRO_LIBS)" \
+    $(PNR) $(CURDIR)/checks/flat_timing.tcl
+done
 run_check levels_report $(PYTHON) checks/levels_report.py --threads $(THREADS) --top-build $(OWN_TOP_$(1)) \
   --work $(OWN_CHECKS_$(1))/levels_report
 endef
@@ -68,7 +71,7 @@ own_checks_a0:
 	  run_check view_corners_$$level $(PYTHON) checks/view_corners.py \
 	    $(foreach corner,SS TT FF,$(CURDIR)/build/$$level/views/trb_$${level}_$(corner).lib)
 	done
-	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_PLACED_a0) floorplan_placed
+	run_check floorplan_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_a0) floorplan_placed
 	for level in lane distributor; do
 	  run_check spares_$$level $(MAKE) --no-print-directory LEVEL=$$level spares
 	done
@@ -93,11 +96,9 @@ own_floorplan_b0:
 # table. B0 is checked with LEVEL=top BUILD_DIR=build/top_b0.
 SPARES_DB ?= $(BUILD_DIR)/final.odb
 SPARES_TABLE ?= $(REPORT_DIR)/spares.tsv
-# the top's spares that release 1.3's metal-only patch uses
-SPARES_PATCH_top = $(METAL_PATCH)
 spares:
 	mkdir -p $(dir $(SPARES_TABLE))
-	SPARES_DB=$(SPARES_DB) SPARES_TABLE=$(SPARES_TABLE) SPARES_PATCH=$(SPARES_PATCH_$(LEVEL)) \
+	SPARES_DB=$(SPARES_DB) SPARES_TABLE=$(SPARES_TABLE) \
 	  $(PNR) $(CURDIR)/checks/spares.tcl
 
 # Run the spare check's bad inputs on the routed lane. Each case exits 0
@@ -143,29 +144,3 @@ spares_handoff:
 	  exit 1
 	fi
 	echo "spares handoff: tables in $(SPARES_HANDOFF_DIR)"
-
-# Compare every mask of a changed routed top with the released one, for
-# example MASKS_BASE=build/top/final.gds MASKS_NEW=<changed GDS>
-# MASKS_ALLOW=M1,V1,M2,V2,M3 MASKS_OUT=build/checks/masks.txt. The allow
-# list names the masks that the change may touch.
-MASKS_BASE ?=
-MASKS_NEW ?=
-MASKS_ALLOW ?=
-MASKS_OUT ?=
-MASKS_TOP ?= trb_top
-MASKS_CASES_WORK ?= $(CURDIR)/build/checks/masks_cases
-masks_needed = $(foreach name,$(1),$(if $($(name)),,$(error $@: $(name) is not set)))
-
-.PHONY: masks masks_cases
-
-masks:
-	$(call masks_needed,MASKS_BASE MASKS_NEW MASKS_ALLOW MASKS_OUT)
-	$(LAYOUT_PYTHON) checks/masks.py --base $(MASKS_BASE) --new $(MASKS_NEW) --top $(MASKS_TOP) \
-	  --allow $(MASKS_ALLOW) --out $(MASKS_OUT)
-
-# Move one shape on a kept metal of MASKS_NEW. The case exits 0 only when
-# the mask check passes the unmodified pair and fails on the moved copy.
-masks_cases:
-	$(call masks_needed,MASKS_NEW MASKS_ALLOW)
-	$(LAYOUT_PYTHON) tests/cases/masks_shape_moved.py --gds $(MASKS_NEW) --top $(MASKS_TOP) \
-	  --allow $(MASKS_ALLOW) --work $(MASKS_CASES_WORK)

@@ -38,6 +38,10 @@ HANDOFF_PINS = $(HANDOFF_PIN_DIR)/$(TOP)_$(HANDOFF_REVISION)_pins.csv
 HANDOFF_CONFIG_A0 ?= $(CURDIR)/signoff/top.toml
 HANDOFF_CONFIG_B0 ?= $(CURDIR)/signoff/top_b0.toml
 HANDOFF_CONFIG = $(HANDOFF_CONFIG_$(HANDOFF_REVISION))
+# the 1.2 GHz grade's configurations, whose files take the suffix _1200
+HANDOFF_CONFIG_1200_A0 ?= $(CURDIR)/signoff/top_1200.toml
+HANDOFF_CONFIG_1200_B0 ?= $(CURDIR)/signoff/top_b0_1200.toml
+HANDOFF_GRADES = $(HANDOFF_CONFIG): $(HANDOFF_CONFIG_1200_$(HANDOFF_REVISION)):_1200
 HANDOFF_LIMITS ?= $(CURDIR)/signoff/top.limits.toml
 HANDOFF_CORNERS = $(foreach view,$(VIEW_CORNERS),$(firstword $(subst :, ,$(view))))
 HANDOFF_OUTPUTS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pins.csv \
@@ -76,12 +80,16 @@ handoff_revision:
 	done
 	$(PYTHON) $(FLOW_DIR)/common/supply_pins.py $(HANDOFF_DIR)/$(TOP).lef 2>&1 | tee -a $(HANDOFF_LOG)
 
-	# constraints of each sign-off mode
-	for mode in $$modes; do
-	  echo "handoff $(HANDOFF_REVISION): constraints of $$mode" | tee -a $(HANDOFF_LOG)
-	  BUILD_DIR=$(HANDOFF_SOURCE) REPORT_DIR=$(HANDOFF_DIR) MODE_NAME=$$mode MODE_CONFIG=$(HANDOFF_CONFIG) \
-	    MODE_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc PYTHON=$(PYTHON) \
-	    $(PNR) $(FLOW_DIR)/top/mode_sdc.tcl 2>&1 | tee -a $(HANDOFF_LOG)
+	# constraints of each sign-off mode at each grade
+	for grade in $(HANDOFF_GRADES); do
+	  config=$${grade%%:*}
+	  suffix=$${grade#*:}
+	  for mode in $$modes; do
+	    echo "handoff $(HANDOFF_REVISION): constraints of $$mode$$suffix" | tee -a $(HANDOFF_LOG)
+	    BUILD_DIR=$(HANDOFF_SOURCE) REPORT_DIR=$(HANDOFF_DIR) MODE_NAME=$$mode MODE_CONFIG=$$config \
+	      MODE_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode$$suffix.sdc PYTHON=$(PYTHON) \
+	      $(PNR) $(FLOW_DIR)/top/mode_sdc.tcl 2>&1 | tee -a $(HANDOFF_LOG)
+	  done
 	done
 
 	# parasitics under each corner's name
@@ -113,7 +121,7 @@ handoff_revision:
 
 	# every view written
 	missing=""
-	for file in $(HANDOFF_OUTPUTS) $$(for mode in $$modes; do echo $(TOP)_$$mode.sdc; done); do
+	for file in $(HANDOFF_OUTPUTS) $$(for mode in $$modes; do echo $(TOP)_$$mode.sdc $(TOP)_$${mode}_1200.sdc; done); do
 	  [ -s $(HANDOFF_DIR)/$$file ] || missing="$$missing $$file"
 	done
 	if [ -n "$$missing" ]; then
