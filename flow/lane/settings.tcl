@@ -2,8 +2,10 @@
 
 # floorplan
 # The height sets the lane row of the top and with it the top's 2.2:1
-# outline. The width follows from the utilization.
+# outline. The width is release 1.3's, which 53% utilization gave, and is
+# now held so that the 1.2 GHz grade drops into the same top.
 set utilization 0.53
+set die_width 68.256
 set die_height 115.02
 # Placement of revision A0's first outline held 2.6% more cell area than
 # synthesis gave (3,261.3 against 3,177.4 um2 with the scan twins)
