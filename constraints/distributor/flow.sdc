@@ -42,7 +42,11 @@ set_input_delay {*}$outside -min 0 [get_ports {sel[*] rst_n}]
 
 # Scan
 # The scan enable is left free here, so that the layout times the shift paths and repairs their hold.
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+# The enable changes only while the tester shifts at 100 MHz, and func mode
+# holds it, so the layout gives it no setup budget at the core period. With
+# the func budget, repair at 0.8333 ns spent 900 buffers on the enable's tree.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
