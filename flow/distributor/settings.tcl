@@ -41,7 +41,10 @@ set tap_distance 25
 set place_density 0.58
 
 # rows of the bands that hold each plane's input and output registers
-set plane_band_rows 6
+# Eight rows leave room for the FFT inputs' hold cells beside the input
+# registers. With six, the hold repair after the tree at 0.8333 ns found
+# no room for a third of them and left 823 endpoints missing hold at FF.
+set plane_band_rows 8
 
 # scan
 set scan_enable scan_en
