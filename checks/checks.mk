@@ -19,7 +19,7 @@ OWN_PARTITION_RUNS ?= $(CURDIR)/build/signoff
 # the grades, each as the suffix of its configurations and hand-off files
 OWN_GRADES = 1125: 1200:_1200
 
-.PHONY: own_checks_a0 own_checks_b0 own_floorplan_b0 spares spares_cases spares_case spares_handoff
+.PHONY: own_checks_a0 own_checks_b0 own_floorplan_b0 spares spares_cases spares_case spares_handoff lane_power_cases
 
 # Every check runs after a miss, and the target fails at the end naming
 # each one that missed. $(1) is the revision.
@@ -77,6 +77,10 @@ own_checks_a0:
 	done
 	run_check spares_top $(MAKE) --no-print-directory LEVEL=top BUILD_DIR=$(OWN_TOP_a0) spares
 	run_check spares_cases $(MAKE) --no-print-directory spares_cases
+	run_check lane_power $(PYTHON) checks/lane_power.py \
+	  $(foreach run,lane lane_1200,--run $(OWN_PARTITION_RUNS)/$(run)/report.json $(OWN_PARTITION_RUNS)/$(run)/layout/final.v) \
+	  --lane-limits signoff/lane.limits.toml --top-limits signoff/top.limits.toml signoff/top_1200.limits.toml
+	run_check lane_power_cases $(MAKE) --no-print-directory lane_power_cases
 	$(call own_checks_end,a0)
 
 # B0's top alone, since it shares the partitions and the RTL with A0
@@ -144,3 +148,20 @@ spares_handoff:
 	  exit 1
 	fi
 	echo "spares handoff: tables in $(SPARES_HANDOFF_DIR)"
+
+# Run the lane power check on a lane that draws more than the top counts.
+# The case passes only when the check fails with that fault.
+LANE_POWER_CASE = $(CURDIR)/tests/cases/lane_power_over
+lane_power_cases:
+	if $(PYTHON) checks/lane_power.py --run $(LANE_POWER_CASE)/report.json $(LANE_POWER_CASE)/final.v \
+	    --lane-limits signoff/lane.limits.toml --top-limits signoff/top.limits.toml signoff/top_1200.limits.toml \
+	    > $(OWN_CHECKS_a0)/lane_power_over.log 2>&1; then
+	  echo "lane power cases: FAIL, the check passed a lane over its count"
+	  exit 1
+	fi
+	if ! grep -q "draws its count or more" $(OWN_CHECKS_a0)/lane_power_over.log; then
+	  echo "lane power cases: FAIL, the check failed for another reason"
+	  cat $(OWN_CHECKS_a0)/lane_power_over.log
+	  exit 1
+	fi
+	echo "lane power cases: PASS, the check failed on the lane over its count"
