@@ -65,9 +65,11 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[20]}]
 
 # Scan enable and test mode, which reach both clock domains
 # Both are left free here, so that the layout times the shift paths and repairs their hold.
-set_input_delay {*}$core -max 200 [get_ports {scan_en test_mode}]
+# They change only while the tester shifts or sets up at 100 MHz, and func
+# mode holds them, so the layout gives them no setup budget at the core period.
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$apb -max 200 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$apb -max 0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # Resets
