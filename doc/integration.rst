@@ -4,6 +4,7 @@ Pilaster-TRB integration notes
 The timing recovery bank is delivered as one hardened block, ``trb_top``, which you place twice on the chip, once for each polarization.
 It comes in two revisions with the same function and partitions.
 Revision A0 is the full outline, and revision B0 gives the east tenth of it to the neighbouring carrier-recovery block.
+Each revision serves two grades of the core clock, 1.125 GHz and 1.2 GHz, from one layout, which is signed off at both.
 The block carries its own power grid up to M9, and you connect to it only at its edge pins and its M9 supply straps.
 Ports and registers are described in the interface document (Pilaster-TRB interface), and behaviour in the specification (Pilaster-TRB specification).
 
@@ -91,7 +92,7 @@ The partitions keep their places, and every north, south and west pin keeps its 
      - ``handoff/trb_top_B0_pins.csv``
 
 B0 has the same top logic as A0, which the shrink's equivalence proof checks, and its ports keep A0's budgets.
-Its chains have A0's lengths, and its clock insertion and drop are given below beside A0's.
+Its chains have A0's lengths.
 The M9 straps east of x = 313.74 go with the strip, so B0 has 29 straps of each supply, the last VDD strap at x = 310.6 and the last VSS strap at x = 307.4.
 The VSS bump column at x = 329.0 lies outside B0's die, so B0 has 32 VDD and 28 VSS feed points.
 You can confirm that no kept pin moved by comparing the two pin tables.
@@ -104,30 +105,25 @@ Clocks
 
    * - Clock
      - Pin
-     - Functional mode
+     - Functional mode, 1.125 GHz grade
+     - Functional mode, 1.2 GHz grade
      - Scan shift
      - Uncertainty
-     - Insertion delay at SS, TT, FF (A0)
-     - Insertion delay at SS, TT, FF (B0)
    * - ``clk``
      - south
      - 1.125 GHz (888.8 ps)
+     - 1.2 GHz (833.3 ps)
      - 100 MHz
      - 27 ps setup, 8 ps hold
-     - 333, 249, 201 ps
-     - 333, 248, 200 ps
    * - ``pclk``
      - east
      - 100 MHz
      - 100 MHz
+     - 100 MHz
      - 300 ps
-     - 104, 77, 61 ps
-     - 102, 74, 59 ps
 
 ``clk`` and ``pclk`` are asynchronous, and the block crosses between them itself, so you need no timing relation between them.
-The insertion delay is the mean clock arrival at the top's own registers, measured from the pin.
-The figures come from the sign-off runs of release 1.1 (the README names the commit).
-In those runs the registers at the ports lay within 13 ps (A0) and 14 ps (B0) of the mean clock arrival, at every corner.
+The two grades share one layout, so a block of either grade has the same netlist, GDS and clock trees, and only the constraints that it is timed with differ.
 The timing models give each clock pin its shortest and longest path into the block at each corner, so your clock tree can be balanced against them.
 
 Neighbouring blocks
@@ -155,12 +151,12 @@ If your clock tree brings the edge to the neighbour's registers and to the block
      - Scan shift
    * - ``fft_data``, ``fft_valid``, ``fft_start``
      - ``clk``
-     - input 580 ps
-     - input 580 ps
+     - input 580 ps at 1.125 GHz, 542 ps at 1.2 GHz
+     - as in functional mode
    * - ``laneN_data``, ``laneN_valid``, ``laneN_start``
      - ``clk``
-     - output 400 ps
-     - output 400 ps
+     - output 400 ps at 1.125 GHz, 375 ps at 1.2 GHz
+     - as in functional mode
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``pclk``
      - input 4.0 ns
@@ -183,9 +179,10 @@ If your clock tree brings the edge to the neighbour's registers and to the block
      - held at 1, input 3.0 ns
    * - ``rst_n``, ``presetn``
      - none
-     - asynchronous, at most 888.8 ps from the pin to the synchronizer, no hold check
+     - asynchronous, at most one core period of the grade from the pin to the synchronizer (888.8 or 833.3 ps), no hold check
      - as in functional mode
 
+The FFT input and lane output budgets are 65% and 45% of the period in both grades, and every other budget is the same in both.
 Every minimum delay is 0, so the block meets hold against a neighbour whose data changes at the clock edge.
 You meet hold at your own registers against the block's clock-to-output, which the timing models give.
 The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives every input, the clock pins included, and that every output drives 10 fF.
@@ -233,7 +230,7 @@ The chip feeds the block through bumps on these straps, 32 feed points for each 
      - 26.6 + 43.2k
      - 12.0, 55.2, 98.4, 141.6
 
-The static drop is held to 3% on each rail, with each block buffer macro taken as 2 mW.
+The static drop is held to 3% on each rail, with each block buffer macro taken as 2 mW, in both grades.
 The top takes 2.0% of it, from the bumps to the partitions' supply pins and the rails of its own cells, and each partition takes 1.0% inside.
 The drop counts from ideal supplies at the bumps, so the drop in your bumps and package comes on top of it.
 Inside the block each partition's supply pins are the pieces of its own top straps where the top's straps land on it, set once for both levels:
@@ -251,33 +248,7 @@ Inside the block each partition's supply pins are the pieces of its own top stra
      - 104 M6 pieces, 0.544 x 0.288 um
      - M7, 0.544 um, VSS centres 0.2 + 10.688k um and VDD 1.288 + 10.688k um from the die's west edge
 
-Sign-off's drop check, with each lane at 18.0 mW and the distributor at its own run's 8.58 mW, measured these shares in the sign-off runs of release 1.1 (the README names the commit):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - VDD
-     - VSS
-     - Share
-   * - top A0, bumps to the partitions' pins and the top's rails
-     - 0.94%
-     - 1.05%
-     - 2.0%
-   * - top B0
-     - 0.94%
-     - 1.05%
-     - 2.0%
-   * - lane, inside (35.77 mW, its macros at their Liberty power plus 2 mW)
-     - 0.42%
-     - 0.42%
-     - 1.0%
-   * - distributor, inside
-     - 0.18%
-     - 0.18%
-     - 1.0%
-
-The lane's and the distributor's figures are the worse rail of each (sign-off gives one figure a level).
+The top's power and drop count each lane at 20 mW in both grades, its three block buffer macros included, because one lane layout serves both grades.
 
 Routing and keep-outs
 ---------------------
@@ -298,7 +269,7 @@ In functional mode ``test_mode`` and ``scan_en`` must be low, since the block is
 The block has 21 chains at its east-edge ports, 20 on ``clk`` and bit 20 on ``pclk``, assigned to levels as the interface document's chain table gives.
 Each stage of a chain inverts the data, because the kit's scan flop has only an inverted output.
 The shift budgets of 3.0 ns assume a tester that drives the scan inputs 2.5 ns after the clock edge and strobes the outputs 2.5 ns before the next one, each with 0.5 ns of skew.
-Each lane's four chains hold 775 flops, each of the distributor's two chains 818, the top's two ``clk`` chains 1,185 each, and its ``pclk`` chain 80, in both revisions, the spare flops included.
+Every level is laid out again in release 2.0 and placement stitches the chains, so scan patterns must be made from release 2.0's netlists.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -331,7 +302,8 @@ Every register of a level has a group within 30 um of it.
      - as A0, with the control column's nine groups moved into the room east of lane 3
      - ``handoff/spares/top_B0.tsv``
 
-Each table lists every spare with its cell, its group and the lower left corner of its place in um, written by the spare check from the routed database of the release.
+Each table lists every spare with its cell, its group and the lower left corner of its place in um.
+``make signoff`` writes the tables with the spare check from the routed databases of the release.
 A lane's and the distributor's places are in the partition's own coordinates: add the partition's origin from the outline table to get the die's.
 The names begin with ``spare_`` followed by the group number, and each group's low tie drives the net ``spare_NN_low``.
 
@@ -344,56 +316,46 @@ To use a spare in a metal-only change:
 5. For a constant 1 use the group's ``spare_NN_tie_high``, whose output is open.
 6. Route only the changed nets, and check the result with the sign-off command's frozen check, keeping the base layers.
 
-A round trip from a register to a group and back costs about 77 ps at SS, about 9% of the period, with 30 um of wire each way and x1 drivers.
+A round trip from a register to a group and back costs about 77 ps at SS, about 9% of the period at either grade, with 30 um of wire each way and x1 drivers.
 A path with less slack than that needs a nearer group, or a change of the base layers.
-A spare flop's clock arrives later than that of the registers around it, by the amounts that the release's run record gives, so time the changed paths with the spare's own clock.
+A change must meet both grades, because one layout serves both.
+A spare flop's clock arrives later than that of the registers around it, so time the changed paths with the spare's own clock.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 adds a sticky loss-of-lock flag for each lane and is made in the top's metal layers alone, on release 1.2's routed tops of both revisions.
-Software sees two changes in the register map.
+Release 2.0 adds the 1.2 GHz grade.
+Every level of both revisions is laid out again from release 1.3's RTL at the 1.2 GHz period, and the same layouts are signed off at 1.125 GHz and at 1.2 GHz.
+The budgets of each grade at the block's pins are given under Clocks, Port budgets and Resets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Register
-     - Bits
-     - Release 1.2
-     - Release 1.3
-   * - ``STATUS`` (0x08)
-     - 7:4
-     - read 0, writes ignored
-     - ``LOST`` (bit 4+n for lane n), set when lane n loses lock by an error, cleared by writing 1 or by the core reset
-   * - ``ID`` (0x00)
-     - 15:8
-     - 0x01
-     - 0x02
+   * - What
+     - Release 2.0 against release 1.3
+   * - function and register map
+     - unchanged
+   * - outlines, pin tables in ``handoff/``, LEF footprints
+     - unchanged in both revisions
+   * - masks
+     - every mask of both revisions changes, base layers included
+   * - GDS, netlist, parasitics, timing models, constraints
+     - new, from release 2.0's hand-off views
+   * - spare cells
+     - in every level, none of them used
+   * - scan chains
+     - stitched again
 
-Read ``ID`` bits 15:8 to tell a block with ``LOST`` from one without.
-The interface document gives the full behaviour, and the specification's section on the loss-of-lock flag gives the cycle in which ``LOST`` sets.
+Every layer of every level was laid out again, so no mask of release 1.3 serves release 2.0.
+The loss-of-lock flag, which release 1.3 made in the top's metal from spare cells, now comes from the RTL in every layout.
+Software sees release 1.3's register map: ``STATUS`` bits 7:4 are ``LOST`` (bit 4+n for lane n), and ``ID`` bits 15:8 read 0x02.
+The interface document gives the full behaviour of ``LOST``.
+Read ``ID`` bits 15:8 to tell a block with ``LOST`` from one of release 1.2 or earlier (0x01).
+Nothing in the register map tells the two grades apart.
+The spare cells of every level are free again for a later metal-only change, and the spare buffer that release 1.3 put on ``scan_in[19]`` is gone.
 
-The change leaves every base layer as release 1.2 made it, so the base masks of either revision serve for both releases.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - Masks that change
-     - Masks that stay
-   * - A0 and B0
-     - M1, V1, M2, V2, M3, V3, M4
-     - every base layer (well, fin, gate, active, select, LIG, LISD, V0, threshold implants), V4 to V8, M5 to M9, and every pin and label layer
-
-The list is what ``make masks_a0`` and ``make masks_b0`` find in the layouts, not a plan, and each release's run record gives the tables.
-The pin tables in ``handoff/``, the abstract (LEF) and the outline of both revisions are those of release 1.2, and the partitions' layouts, views and netlists are release 1.2's.
-The top's timing models, netlist, parasitics and GDS change, so take all of them from release 1.3's hand-off views.
-The change takes 62 of the top's 494 spare cells, among them 8 of its 52 spare flops, which ``handoff/spares/top_A0.tsv`` and ``handoff/spares/top_B0.tsv`` mark by their use.
-Those 8 flops now hold state, so scan patterns made for release 1.2 must be made again.
-One spare buffer delays ``scan_in[19]`` ahead of its chain's first register, for hold; the chain's order and length are unchanged.
-
-The hand-off constraints give each port budget against one register of the top, the one whose clock arrival lies nearest the mean over the three corners (the reference pin of each ``set_input_delay`` and ``set_output_delay``).
-The patch's new wires moved that choice in release 1.3: read the reference pins from release 1.3's constraints, not from release 1.2's.
+The hand-off constraints give each port budget against one register of the top, the one whose clock arrival at SS lies nearest the mean (the reference pin of each ``set_input_delay`` and ``set_output_delay``).
+That register is chosen on the layout, so read the reference pins from release 2.0's constraints, not from release 1.3's.
 
 Hand-off views
 --------------
@@ -413,18 +375,22 @@ A run also fails when its database changes while the views are written, because 
    * - ``trb_top.lef``
      - the abstract: signal pins, supply pins on M9 only, every layer from M1 to M9 blocked over the die
    * - ``trb_top_SS.lib``, ``trb_top_TT.lib``, ``trb_top_FF.lib``
-     - timing models of the functional mode, each written with only its own corner's libraries loaded and without the input driver
+     - timing models of the functional mode for both grades, each written with only its own corner's libraries loaded and without the input driver
    * - ``trb_top.v``
      - the routed netlist of the top, with the partitions as instances of ``trb_lane`` and ``trb_distributor``
    * - ``trb_top_SS.spef``, ``trb_top_TT.spef``, ``trb_top_FF.spef``
      - parasitics of the top's wires, one file for each corner name
    * - ``trb_top_func.sdc``, ``trb_top_shift.sdc``
-     - the constraints of each sign-off mode as the timer holds them after reading them
+     - the constraints of each sign-off mode at 1.125 GHz, as the timer holds them after reading them
+   * - ``trb_top_func_1200.sdc``, ``trb_top_shift_1200.sdc``
+     - the same at 1.2 GHz
    * - ``trb_top_pins.csv``
      - the pin table, also kept in the repository under ``handoff/``
    * - ``sources.sha256``, ``handoff.log``
      - digests of the database files that the views came from, and the run's messages
 
+Every file but the constraints serves both grades, because the grades share one layout and a timing model's arcs don't depend on the period.
+Take the constraints of the grade that you integrate.
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, and each says so in its second line.
 The partitions' own netlists and parasitics come from their own builds, and their timing is in their views, which the top's timing models include.
 The mode constraints are in ps and fF.

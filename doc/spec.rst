@@ -5,7 +5,7 @@ Pilaster-TRB is the timing recovery bank of a coherent optical receiver DSP.
 It takes the forward FFT output of one polarization, 32 bins per cycle, and returns four streams of rotated bins, one for each digital subcarrier, 8 bins per cycle each.
 Each subcarrier lane estimates its timing error once per 512-bin block by Godard band-edge correlation.
 A proportional-integral loop filter turns that error into a timing word, and the lane removes the timing offset by multiplying every bin by a linear phase ramp ahead of the subcarrier's inverse FFT.
-The datapath runs on the core clock ``clk`` at 1.125 GHz (period 888.8 ps).
+The datapath runs on the core clock ``clk`` at 1.125 GHz (period 888.8 ps) or, in the faster grade, at 1.2 GHz (833.3 ps).
 Configuration and status go through an APB slave on ``pclk`` at 100 MHz, asynchronous to ``clk``.
 The chip carries two of these blocks, one for each polarization.
 
@@ -493,8 +493,9 @@ A set and a clear at the same edge leave the flag set, as in ``FRAME_ERR``.
 Bits 3:0 ignore writes, and a write of ``STATUS`` completes normally.
 The core reset clears every ``LOST`` bit, and ``presetn`` alone leaves them as they are, because the flags live in the core domain.
 
-The change is made in metal alone on release 1.2, from the spare cells that release 1.2 placed at the top (Spare cells).
-The RTL is written so that it maps onto two spare ``SDFHx1`` and a few spare gates for each lane.
+Release 1.3 made the change in metal alone on release 1.2, from the spare cells that release 1.2 placed at the top (Spare cells).
+From release 2.0 on, every layout is built with the flag from the same RTL, which keeps the form that the metal change needed.
+That RTL maps onto two spare ``SDFHx1`` and a few spare gates for each lane.
 The four ``LOST`` registers and the four loss registers are therefore plain registers on the free-running ``clk`` with a synchronous clear from the core reset, because a spare flop has no reset pin and sits outside every clock gate.
 The core reset keeps ``clk`` running for at least 16 cycles (Minimum lengths), so the flags are 0 long before the reset ends.
 Each loss register sits in its lane's loop filter strip and takes the lock count's top bit before and after the edge, the loop enable and the core reset, so that the compare that ends the lock is not lengthened.
@@ -559,7 +560,7 @@ Minimum lengths
      - Minimum low time
      - Derivation
    * - ``rst_n``
-     - 16 ``clk`` cycles (14.3 ns)
+     - 16 ``clk`` cycles (14.3 ns at 1.125 GHz, 13.4 ns at 1.2 GHz)
      - synchronizer 2, top and partition reset registers 2, deepest synchronous pipeline cleared behind them 7, with margin
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
@@ -597,7 +598,7 @@ Clocks and crossings
      - Drives
    * - ``clk``
      - ``clk``, south edge
-     - 1.125 GHz
+     - 1.125 or 1.2 GHz (Clock grades)
      - every datapath flop, the register file, the macros
    * - ``pclk``
      - ``pclk``, east edge
@@ -605,6 +606,79 @@ Clocks and crossings
      - the APB half of ``trb_apb_bridge``
 
 The only crossings are the request and acknowledge synchronizers, the qualified address, data and error bits, and the two reset synchronizers.
+
+Clock grades
+------------
+
+The block is delivered at two grades of the core clock, 1.125 GHz and 1.2 GHz.
+One layout of each level and revision serves both.
+It is built at the 1.2 GHz period and signed off at each grade against the specification's limits for that grade.
+The FFT input and lane output budgets at the top pins take the same share of the period in both grades, 65% and 45%.
+Every other budget keeps its figure in ps, and ``pclk``, the APB ports, the scan ports and the ``shift`` mode at 100 MHz are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (ps, ``func``)
+     - 1.125 GHz
+     - 1.2 GHz
+   * - ``clk`` period
+     - 888.8
+     - 833.3
+   * - ``clk`` uncertainty, setup and hold
+     - 27 and 8
+     - 27 and 8
+   * - FFT input delay at the top pins (``fft_*``), 65% of the period
+     - 580
+     - 542
+   * - FFT input delay at the distributor (``in_*``), 50 more than at the top pins
+     - 630
+     - 592
+   * - lane output delay at the top pins (``laneN_*``), 45% of the period
+     - 400
+     - 375
+   * - every other partition port
+     - as in Partition ports
+     - as in Partition ports
+   * - ``rst_n`` and ``presetn``, pin to synchronizer, at most
+     - 888.8
+     - 833.3
+   * - APB crossing from ``pclk`` to ``clk``, at most
+     - 888.8
+     - 833.3
+   * - APB crossing from ``clk`` to ``pclk``, at most
+     - 888.8
+     - 833.3
+   * - APB and scan ports at the top
+     - as in Top ports
+     - as in Top ports
+
+The constraints hold each grade's period and its FFT and lane budgets in one place, and every mode's constraints take the grade from the Tcl or environment variable ``GRADE`` (1125 or 1200).
+The layout flow sets 1200, and each sign-off mode names its grade.
+The bounds of the resets and the crossings are one core period of the grade (Modes and exceptions).
+Hold is checked alike in both grades, because the grade changes only the period and the maximum delays, which no hold check uses.
+
+The timing loop keeps its 12 cycles (Loop latency) in both grades, 10.7 ns at 1.125 GHz and 10.0 ns at 1.2 GHz.
+The RTL is release 1.3's, so every cycle in Pipeline and in the loop filter's table stands as given.
+
+Layout for the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level is laid out from the RTL at 833.3 ps, because a layout repaired against 888.8 ps falls short at the faster grade.
+Release 1.3's layouts, timed at 1.2 GHz, missed setup at SS by 31.4 ps in the lane, 12.0 ps in A0's top and 29.2 ps in B0's top, in the multiplies, in the loop filter's recursion and, in B0, on the timing word's read across the die (run record "Release 1.3 at the 1.2 GHz grade").
+The loss-of-lock flag, which release 1.3 made in metal, now comes from the RTL in every layout (Loss-of-lock flag).
+The outlines, the pins and the macro places are release 1.3's in A0 and B0.
+The layout differs from release 1.3's in these points:
+
+- The layout's own constraints give ``scan_en`` of each partition, and ``scan_en`` and ``test_mode`` of the top, a maximum input delay of 0.
+  No sign-off mode times their setup at the core period, since ``func`` holds them and ``shift`` runs at 10 ns.
+  With the ``func`` budget at 833.3 ps, repair spent 943 buffers on the distributor's enable tree and placed the distributor 1.2 points over its utilization target.
+- The lane's width is held at 68.256 um (Sizes), so that the lane fits release 1.3's top at both grades.
+- Each plane of the distributor has register bands of eight rows, the input band on its south edge and the output band on its north edge, where six rows were enough at 888.8 ps.
+  With six, hold repair after the clock tree at 833.3 ps found no room beside the input registers for a third of the FFT inputs' hold cells, and left 823 endpoints short of hold at FF.
+- The top counts each lane at 20 mW for power and drop in both grades, because one lane layout serves both.
+  The lane's logic power at each grade, plus 2 mW for each of its three buffer macros, must stay under 20 mW, and the project's lane power check reads it from the lane's sign-off run at each grade.
+  Release 1.3's lane drew 11.1 mW of logic at 1.125 GHz.
 
 Floorplan of revision A0
 ------------------------
@@ -645,10 +719,14 @@ Sizes
 Each outline is sized for the area that its placed netlist holds, because placement adds buffers and upsizes cells.
 The first placement of each partition held 2.6% (lane) and 2.9% (distributor) more cell area than synthesis gave, scan twins included, and the floorplan applies these factors to the synthesized area.
 
-The lane holds 2,953 um2 of cells at synthesis, 224 um2 more after the scan swap, 37 um2 of taps and three macros of 281 um2, and 3,261 um2 of cells once placed.
+The lane was sized at 1.125 GHz.
+It held 2,953 um2 of cells at synthesis, 224 um2 more after the scan swap, 37 um2 of taps and three macros of 281 um2, and 3,261 um2 of cells once placed.
 At the target of 53% this needs 7,814 um2 of core.
 The lane is 115.02 um tall (424 rows and the core margins), which sets the lane row and with it the outline's ratio, so its width is 68.256 um on the grid of eight sites.
 Its die is 7,851 um2.
+At 833.3 ps the lane synthesizes to 2,999 um2, 1.5% more, which at 53% would make it 69.120 um wide.
+Both grades keep release 1.3's outlines and top floorplan, so the width is held at 68.256 um and the lane is planned at 53.6%.
+The floorplan check allows one point over the target, spares included, so the placed lane may hold at most 4,220 um2 of cells, taps and macros, which leaves 3,312 um2 for logic cells beside the macros, the taps and 27 um2 of spares.
 The target is judged on the placed netlist. The clock tree and the hold cells come on top, and the routed lane reads a few points more.
 The distributor holds 2,552 um2 of cells at synthesis, 118 um2 more after the scan swap, and 15 um2 of taps, and 2,747 um2 of cells once placed, which at 50% needs 5,524 um2 of core.
 It spans the lane row at 277.776 um, so it takes 74 rows and is 20.52 um tall, with a core of 5,550 um2 and a die of 5,700 um2.
@@ -769,7 +847,7 @@ Reach, grid and count
 Every register of a level has a group within 30 um of it along the routes (Manhattan distance to the centre of the group).
 At SS an LVT ``INVx1`` that drives 30 um of wire to one input adds 30.6 ps on M2 and M3, of which 3.9 ps is the wire's own RC, and 30.3 ps on M4 and M5 (``make spare_reach``).
 On the distributor's M5 and M6 it is 28.9 ps, and on the top's M6 and M7 26.6 ps.
-A change that takes a signal to a group and back adds two such wires and the spare itself: with a spare ``NAND2x1`` driving the second wire, about 77 ps at SS, or 9% of the 888.8 ps period.
+A change that takes a signal to a group and back adds two such wires and the spare itself: with a spare ``NAND2x1`` driving the second wire, about 77 ps at SS, or 9% of the period at either grade.
 Synthesis and repair use no logic cell weaker than x1 (the ``xp`` sizes are left out, but for the top's hold cells), so an x1 driver is the weakest that a logic net can have.
 The figure holds for a route as long as the distance. A detour adds about 1 ps a micron.
 
@@ -883,9 +961,11 @@ The wire across the lane row gets three times its measured delay, because the to
 Note that the control column holds the register file, so ``sel``, ``cfg_window`` and ``flag_*`` cross the lane row like the bins.
 
 An input delay is the clock to pin plus the wire, and an output delay is the wire plus the pin to flop.
-For the longest crossing, D2 to L1, the three budgets add up to 600 ps against 862 ps of the cycle after uncertainty.
-The remaining 262 ps cover the clock skew between partitions.
-The input of the FFT bus takes the specification's 580 ps at the top pin, plus 50 ps for the pin's driver and the short wire to the top's port buffer.
+The figures below are for 1.2 GHz, the grade that the layout is built for.
+For the longest crossing, D2 to L1, the three budgets add up to 600 ps against 806.3 ps of the cycle after uncertainty.
+The remaining 206 ps cover the clock skew between partitions (262 ps at 1.125 GHz).
+The distributor's FFT inputs take the grade's input delay at the top pin (Clock grades), plus 50 ps for the pin's driver and the short wire to the top's port buffer, 592 ps in all.
+That leaves 214 ps of the cycle after uncertainty for the distributor's port buffer and D1's setup (232 ps at 1.125 GHz), more than the pin-to-flop budget of 150 ps.
 The driving cell in the distributor's constraints stands for that port buffer.
 
 Partition ports
@@ -901,7 +981,7 @@ Partition ports
    * - ``in_*``
      - lane: distributor D2; distributor: top FFT pins
      - input 450
-     - input 630
+     - input 592 at 1.2 GHz, 630 at 1.125 GHz
    * - ``out_*``
      - lane: top S1; distributor: lane L1
      - output 200
@@ -954,7 +1034,7 @@ The partitions' sign-off configurations hold these figures as limits, so a chang
 Top ports
 ~~~~~~~~~
 
-The specification's limits give the budgets of ``fft_*`` (input 580), ``laneN_*`` (output 400) and ``apb_*`` (input 4000, output 4500 on ``pclk``) in ``func``.
+The specification's limits of each grade give the budgets of ``fft_*`` and ``laneN_*`` (Clock grades) and of ``apb_*`` (input 4000, output 4500 on ``pclk``) in ``func``.
 The scan ports and every port in ``shift`` have these budgets:
 
 .. list-table::
@@ -986,9 +1066,10 @@ Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off modes hold ``scan_en`` and ``test_mode`` by case analysis, at 0 in ``func`` and at 1 in ``shift``.
-The layout flow's constraints leave both free with the ``func`` budgets, so that the shift paths are timed and get hold repair.
+The layout flow's constraints leave ``scan_en``, and at the top ``test_mode``, free, so that the shift paths are timed and get hold repair.
+They give both a maximum input delay of 0 and a minimum of 0, because no sign-off mode times their setup at the core period (Layout for the faster grade).
 ``rst_n`` and ``presetn`` are asynchronous at the top pins.
-Each is bounded to 888.8 ps by a maximum delay that ignores clock latency, and its hold check is dropped.
+Each is bounded to one core period of the grade (888.8 or 833.3 ps) by a maximum delay that ignores clock latency, and its hold check is dropped.
 The APB crossing is bounded the same way in both directions.
 A held transfer is used at the earliest two cycles of the receiving clock after its request or acknowledge reaches the first synchronizer stage, so one core period leaves at least one cycle of margin.
 The partitions have no exception but the case analysis.
