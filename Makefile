@@ -472,7 +472,11 @@ floorplan_placed:
 # SIGNOFF PASS and every check passes.
 TOP_PARTITION_VIEWS := $(shell sed -n 's/^set partition_views //p' $(FLOW_DIR)/top/settings.tcl)
 SIGNOFF_RUNS = $(CURDIR)/build/signoff
-SIGNOFF_CONFIGS = lane distributor top top_b0 lane_1200 distributor_1200 top_1200 top_b0_1200
+# Configurations in groups that run side by side, each with its cores. The
+# tops read the partitions' runs, so the partitions go first.
+SIGNOFF_GROUPS = lane,distributor,lane_1200,distributor_1200:3 top,top_1200:6 top_b0,top_b0_1200:6
+SIGNOFF_CONFIGS = $(subst $(comma), ,$(foreach group,$(SIGNOFF_GROUPS),$(firstword $(subst :, ,$(group)))))
+comma = ,
 SIGNOFF_ARGS ?=
 signoff:
 	failed=""
@@ -505,12 +509,25 @@ signoff:
 	run_check handoff $(MAKE) --no-print-directory handoff_top
 	mkdir -p $(SIGNOFF_RUNS)
 
-	# sign-off command, one configuration at a time
-	for config in $(SIGNOFF_CONFIGS); do
-	  echo "signoff: signoff run signoff/$$config.toml"
-	  signoff run signoff/$$config.toml --out $(SIGNOFF_RUNS)/$$config $(SIGNOFF_ARGS) 2>&1 \
-	    | tee $(SIGNOFF_RUNS)/$$config.log || true
-	  tail -n 1 $(SIGNOFF_RUNS)/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff:$$config"
+	# sign-off command, a group of configurations at a time
+	for group in $(SIGNOFF_GROUPS); do
+	  configs=$${group%%:*}
+	  pids=()
+	  for config in $${configs//,/ }; do
+	    echo "signoff: signoff run signoff/$$config.toml -j $${group#*:}"
+	    signoff run signoff/$$config.toml --out $(SIGNOFF_RUNS)/$$config -j $${group#*:} $(SIGNOFF_ARGS) \
+	      > $(SIGNOFF_RUNS)/$$config.log 2>&1 &
+	    pids+=($$!)
+	  done
+	  wait "$${pids[@]}" || true
+	  for config in $${configs//,/ }; do
+	    tail -n 1 $(SIGNOFF_RUNS)/$$config.log
+	    case "$$(tail -n 1 $(SIGNOFF_RUNS)/$$config.log)" in
+	      "SIGNOFF PASS"*) ;;
+	      "SIGNOFF OPEN"*) failed="$$failed open:$$config" ;;
+	      *) failed="$$failed signoff:$$config" ;;
+	    esac
+	  done
 	done
 
 	# own checks of what the command does not measure, on both revisions

@@ -8,6 +8,7 @@ One later change of the architecture (R3-1) came from a placement run and was ch
 The reshape of the outline to 2.2:1, with wider and shorter lanes and a taller distributor, was reviewed the same way before its layout (R4-1 to R4-8), from the requirements, the plan, the specification's limits and the new floorplan section.
 The spare cells of release 1.2 were reviewed the same way from the requirements and the specification's section on spare cells, after the first trial layouts (R5-1 to R5-5).
 The loss-of-lock flag of release 1.3 was reviewed the same way from the requirements, the specification's section on the loss-of-lock flag, the patch, its routing method and the rebuild of release 1.2, after the first trial routes of the patch and before the release run (R6-1 to R6-7).
+The 1.2 GHz grade was reviewed the same way from the requirements, the grade's plan and limits, and release 1.3's layouts timed at 0.8333 ns, after the first trial layouts of the lane and the distributor and before the top was laid out (R7-3 to R7-8). R7-1 and R7-2 are the two findings made in the grade's limits.
 The last column names the testbench run, the model check or the run record that covers each finding.
 
 .. list-table::
@@ -204,3 +205,43 @@ The last column names the testbench run, the model check or the run record that 
      - low
      - Release 1.2's make runs in a clean environment, the partitions' views join the digests, and the patch stage holds each base database to its checked DEF by writing it again.
      - ``make base_check``; the metal patch stage's log
+   * - R7-1
+     - The 1.125 GHz top counted each lane at 18 mW and the 1.2 GHz top at 20 mW, yet both grades judge one lane layout. A lane with 14 mW of logic at 1.2 GHz draws at least 13.1 mW at 1.125 GHz, 1.1 mW over its count.
+     - high
+     - Both grades count each lane at 20 mW. The lane's logic power (its run's power less what the run counts for its three macros) plus 2 mW for each macro must stay under 20 mW at each grade.
+     - ``checks/lane_power.py`` in the own checks, on the lane's run at each grade, and its bad input ``tests/cases/lane_power_over``
+   * - R7-2
+     - A die area goal with a maximum alone passes a lane one grid step wider (68.688 x 115.02 um, 7,900.5 um2), and the lane's width followed its synthesized area.
+     - medium
+     - Each grade's goal is a window around release 1.3's die area, with a file of its own for B0. The lane's width is held at 68.256 um, since at 0.8333 ns its synthesized area gave 69.120 um.
+     - the die area goals of lane_1200, distributor_1200, top_1200 and top_b0_1200
+   * - R7-3
+     - At 0.8333 ns a register on a port path may be clocked at most 41.67 ps from the mean (5% of the period), against 44.44 ps at 0.8888 ns. Release 1.3's top read 42.8 ps (A0) and 44.1 ps (B0) at SS, on ``lane_logic[0].u_output_stage.out_valid`` behind its clock gate.
+     - high
+     - The tops are laid out again at 0.8333 ns, and sign-off's clock check of the new layouts at the grade decides. No change to the tree was made ahead of it.
+     - sign-off's clocks check of top_1200 and top_b0_1200
+   * - R7-4
+     - Bounding the core to APB read path by one core period left -12.1 ps in B0 and +8.5 ps in A0 at SS on release 1.3's layouts, in func and shift. The path passes a chain of eight hold buffers (648 ps at SS) that the pclk path into ``apb_prdata`` needs under 300 ps of hold uncertainty.
+     - high
+     - The layouts are built against the grade's bound of 833.3 ps, so repair sees the path. A fixed bound of 888.8 ps in this direction, which the bridge's sampling two pclk cycles after the acknowledge would also allow, was kept in reserve.
+     - sign-off's slack check of top, top_1200, top_b0 and top_b0_1200
+   * - R7-5
+     - With the outline held, the lane placed at 53.76% at 0.8333 ns against the floorplan check's 54%, so its placed logic may grow by only about 18 um2. The distributor placed at 51.2% while the layout timed the scan enable at the core period.
+     - medium
+     - The layout's constraints give the scan enables no setup budget, which no sign-off mode times at the core period. The specification's sizes give the lane's room at the held width (3,312 um2 of logic).
+     - the floorplan checks of the lane and the distributor in CI and in the own checks
+   * - R7-6
+     - The grade's plan gave the lane's logic power at 1.125 GHz as 10.98 mW. Release 1.3's lane run reads 35.713 mW with 24.624 mW in its macros, so 11.09 mW.
+     - low
+     - The figure is corrected. The lane power check reads the figures from each run.
+     - ``checks/lane_power.py``
+   * - R7-7
+     - The distributor's scan enable budget in func had been lowered from the specification's 500 ps to 450 ps at both grades, for a layout miss that the layout's own constraints now avoid. Sign-off holds the enable at 0 in func, so nothing times the 450 ps.
+     - low
+     - The func constraints and both configurations are back at 500 ps.
+     - sign-off's sdc check of distributor and distributor_1200
+   * - R7-8
+     - The specification gave only the 1.125 GHz figures (888.8 ps, the FFT input at 580 and 630 ps, the lane outputs at 400 ps, 262 ps for skew on D2 to L1).
+     - low
+     - The specification's section on clock grades gives both grades in one table, with the derivation at 0.8333 ns (206 ps for skew on D2 to L1).
+     - sign-off's sdc check of the eight configurations
