@@ -57,18 +57,3 @@ top_b0,setup_slack_ns,0.026321
 top_b0,synth_cells,10819
 top_b0,timed_endpoints,14396
 top_b0,wire_length_um,299503
-top_b0_metal,bench_bins_per_cycle,32
-top_b0_metal,bench_loop_latency_cycles,12
-top_b0_metal,cell_area_um2,2469.37
-top_b0_metal,core_area_um2,49216.4
-top_b0_metal,die_area_um2,49385.8
-top_b0_metal,excepted_endpoints,2568
-top_b0_metal,exceptions,16
-top_b0_metal,hold_slack_ns,0.001754
-top_b0_metal,max_delays_ns,0.8888
-top_b0_metal,period_ns,0.8888
-top_b0_metal,power_mw,86.1554
-top_b0_metal,setup_slack_ns,0.026321
-top_b0_metal,synth_cells,10819
-top_b0_metal,timed_endpoints,14396
-top_b0_metal,wire_length_um,299503
