@@ -259,10 +259,14 @@ views: drt
 # what the level above takes from a routed level
 handoff: gds views
 
-# CI: the flow through global placement, its checks and the netlist's proof
-CHECK_DB ?= $(BUILD_DIR)/8_gplace.odb
+# CI: the flow through detailed placement, its checks and the netlist's
+# proof. Utilization is judged on the detailed placement, as the floorplan
+# targets it, and the placed views need that stage anyway. At 0.8333 ns the
+# lane's global placement holds the timing repair's extra buffers and reads
+# 54.0%, which detailed placement takes back to 53.8%.
+CHECK_DB ?= $(BUILD_DIR)/9_dplace.odb
 CHECK_DEF ?= $(CHECK_DB:.odb=.def)
-checks: gplace
+checks: dplace
 	mkdir -p $(LOG_DIR)
 	CHECK_DB=$(CHECK_DB) $(PNR) $(FLOW_DIR)/common/checks.tcl 2>&1 | tee $(LOG_DIR)/checks.log
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py $(LEVEL) $(CHECK_DEF) --lef $(LEF_FILES) 2>&1 | tee -a $(LOG_DIR)/checks.log
@@ -295,7 +299,7 @@ routed_equivalence_run:
 # Continuous integration, at the 1.2 GHz grade that the layout is built
 # for: the lock of every configuration, the function checks of every level
 # side by side, then the mutants and the coverage (at 1.125 GHz) beside the lane's flow
-# through global placement with its checks and its proof, and the early
+# through detailed placement with its checks and its proof, and the early
 # sign-off of every level. The top is synthesized on the views of the
 # placed partitions, which CI builds in a minute. Each job writes its own
 # log, printed when it ends, and every job runs after a miss.
