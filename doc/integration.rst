@@ -354,7 +354,7 @@ Read ``ID`` bits 15:8 to tell a block with ``LOST`` from one of release 1.2 or e
 Nothing in the register map tells the two grades apart.
 The spare cells of every level are free again for a later metal-only change, and the spare buffer that release 1.3 put on ``scan_in[19]`` is gone.
 
-The hand-off constraints give each port budget against one register of the top, the one whose clock arrival at SS lies nearest the mean (the reference pin of each ``set_input_delay`` and ``set_output_delay``).
+The hand-off constraints give each port budget against one register of the top for each clock, the one whose clock arrival lies nearest the mean at SS, TT and FF alike (the reference pin of each ``set_input_delay`` and ``set_output_delay``). The register nearest the mean at SS alone arrived 18 ps early at FF in release 2.0's layout, which the FFT inputs' hold lost in flat timing.
 That register is chosen on the layout, so read the reference pins from release 2.0's constraints, not from release 1.3's.
 
 Hand-off views
@@ -394,7 +394,7 @@ Take the constraints of the grade that you integrate.
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, and each says so in its second line.
 The partitions' own netlists and parasitics come from their own builds, and their timing is in their views, which the top's timing models include.
 The mode constraints are in ps and fF.
-Their input and output delays name the clock pin of the register nearest the mean clock arrival at SS as their reference, so they apply to the block's netlist and not to the abstract.
+Their input and output delays name the clock pin of the register nearest the mean clock arrival at every corner as their reference, so they apply to the block's netlist and not to the abstract.
 The timing models leave out the exceptions that name an end point (the clock crossings, and the hold check from the test inputs to ``pclk``).
 These lie between the block's own registers or on inputs that the functional mode holds constant, and every port arc of the models is on the port's own clock.
 

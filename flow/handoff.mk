@@ -80,6 +80,11 @@ handoff_revision:
 	done
 	$(PYTHON) $(FLOW_DIR)/common/supply_pins.py $(HANDOFF_DIR)/$(TOP).lef 2>&1 | tee -a $(HANDOFF_LOG)
 
+	# Port budgets count from one register pin a clock, chosen nearest the
+	# mean arrival at every corner
+	BUILD_DIR=$(HANDOFF_SOURCE) REPORT_DIR=$(HANDOFF_DIR) REFERENCE_PINS=$(HANDOFF_DIR)/reference_pins.tcl \
+	  $(PNR) $(FLOW_DIR)/top/reference_pins.tcl 2>&1 | tee -a $(HANDOFF_LOG)
+
 	# constraints of each sign-off mode at each grade
 	for grade in $(HANDOFF_GRADES); do
 	  config=$${grade%%:*}
@@ -87,7 +92,7 @@ handoff_revision:
 	  for mode in $$modes; do
 	    echo "handoff $(HANDOFF_REVISION): constraints of $$mode$$suffix" | tee -a $(HANDOFF_LOG)
 	    BUILD_DIR=$(HANDOFF_SOURCE) REPORT_DIR=$(HANDOFF_DIR) MODE_NAME=$$mode MODE_CONFIG=$$config \
-	      MODE_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode$$suffix.sdc PYTHON=$(PYTHON) \
+	      MODE_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode$$suffix.sdc REFERENCE_PINS=$(HANDOFF_DIR)/reference_pins.tcl PYTHON=$(PYTHON) \
 	      $(PNR) $(FLOW_DIR)/top/mode_sdc.tcl 2>&1 | tee -a $(HANDOFF_LOG)
 	  done
 	done

@@ -24,6 +24,10 @@ dict for {name value} [dict get $setup vars] {
   set ::$name $value
   set ::env($name) $value
 }
+# the reference pins that every corner shares
+if {[info exists ::env(REFERENCE_PINS)] && $::env(REFERENCE_PINS) ne ""} {
+  source $::env(REFERENCE_PINS)
+}
 foreach file [dict get $setup sdc] {
   read_sdc $file
 }
