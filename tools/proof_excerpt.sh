@@ -1,7 +1,7 @@
 #!/bin/bash
 # Writes the excerpt of a sign-off build's proofs to standard output: for
-# each routed netlist, the proof's renamed patch registers, its verdict line
-# and the store counts that the checker's report.json gives.
+# each routed netlist, the proof's verdict line and the store counts that the
+# checker's report.json gives.
 #   tools/proof_excerpt.sh BUILD_FOLDER RELEASE COMMIT
 # Fails when a proof's log, verdict or report is missing.
 set -euo pipefail
@@ -11,10 +11,9 @@ commit=$3
 
 cat <<HEAD
 # Proofs of release $release's clean run (commit $commit): each routed netlist against the RTL
-# (the routed_equivalence checks of make signoff, the lane and the distributor as release 1.2
-# built them, the tops with the metal-only patch) and B0's routed netlist against A0's
-# (b0_equivalence). Each block: the proof's verdict line and the renamed patch registers,
-# then the store counts of the two sides as the report.json beside the log gives them.
+# (the routed_equivalence checks of make signoff) and B0's routed netlist against A0's
+# (b0_equivalence). Each block: the proof's verdict line, then the store counts of the two
+# sides as the report.json beside the log gives them.
 # Written by tools/proof_excerpt.sh.
 HEAD
 
@@ -25,7 +24,7 @@ excerpt() {
   grep -q "Verdict:" "$log" || { echo "proof excerpt: no verdict in $log" >&2; exit 1; }
   echo
   echo "== $name"
-  grep -E "^rename registers:|^eqcheck: proving|Verdict:|^eqcheck: (equivalent|not equivalent|undecided)" "$log" \
+  grep -E "^eqcheck: proving|Verdict:|^eqcheck: (equivalent|not equivalent|undecided)" "$log" \
     | sed -e "s|$build/|BUILD/|g" | cut -c1-300
   python3 - "$report" <<'PY'
 import json, sys
