@@ -108,6 +108,57 @@ The FFT inputs' minimum delay of 0 counts from the mean clock arrival, and D1 wa
 With eight rows the repair placed 1,886 hold cells and left +8.1 ps; with ten the global route left -0.9 ps.
 The bands are now eight rows.
 
+FFT inputs' hold in flat timing
+-------------------------------
+
+Flat timing of A0 at the 1.2 GHz grade, from the sign-off runs' netlists and parasitics, failed hold at FF on the FFT inputs into the distributor's input registers:
+
+.. code-block:: text
+
+   flat timing: hold at fast: wns -6.6 ps, tns -1391.2 ps
+   flat timing: u_distributor  in   hold        -6.6  fft_data[338] to u_distributor/u_select_net.plane[18].u_plane.input_bits[16]$_DFF_P_/D
+
+The budgets of the hand-off constraints count from one register pin, the one nearest the mean clock arrival at SS.
+That register arrived 18.3 ps before the mean at FF (155.2 against 173.5 ps), because the top's own registers spread over 53.5 ps at FF, and the FFT inputs' minimum delay of 0 then counted from too early an edge.
+The hand-off now takes the register whose arrival lies nearest the mean at SS, TT and FF alike (``flow/top/reference_pins.tcl``), 5.1 ps off at most in A0, and flat hold read -1.4 ps.
+
+The rest is the step from the distributor's timing view, by which the top is laid out, to the flat netlist: the top read the same input at +18.1 ps, flat timing at -1.4 ps.
+Two fixes were tried:
+
+- A minimum delay of -14 ps in place of -6 ps on the distributor's FFT inputs, in its layout constraints, which gives the margin inside the distributor. The distributor routed at +29.9 and +6.5 ps with 385 more hold cells, but the top built on its new views fed the distributor's clock pin from a buffer 126 um to its north, 50 ps later than before, and its repair added 4,128 hold cells, 860 of them on the distributor's FFT pins. Flat hold read -16.0 ps (A0) and -23.2 ps (B0) on the flow's wires, so the change was taken back.
+- A repair of the routed top against a minimum delay of -26 ps on the FFT inputs, the measured 19.5 ps and about 6 ps of margin, with the constraints' 0 put back after (``flow/top/eco.tcl``, which the detailed route stage sources). It added 1,232 hold cells beside the top's FFT port buffers and left the top's setup at +12.7 ps. On the flow's wires flat timing then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup at SS
+     - Hold at FF
+     - FFT inputs, hold
+     - FFT inputs, setup
+   * - A0, before
+     - +12.7 ps
+     - +3.1 ps
+     - +3.1 ps
+     - +87.9 ps, on sign-off's extraction
+   * - A0, after
+     - +12.7 ps
+     - +5.2 ps
+     - +23.1 ps
+     - +40.9 ps
+   * - B0, before
+     - +10.5 ps
+     - +4.6 ps
+     - +9.8 ps
+     - not read
+   * - B0, after
+     - +13.0 ps
+     - +4.9 ps
+     - +30.3 ps
+     - +35.0 ps
+
+These were read on the flow's own extraction. Sign-off's extraction read the same input 4.5 ps worse, and the release record gives the figures on it.
+
 Not run
 -------
 
