@@ -745,3 +745,146 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die
      - release_1_3.rst
+   * - 04185e1 layouts, timed at 4d9180d
+     - lane
+     - release 1.3's routed lane timed at 0.8333 ns, slack check only
+     - -31.4
+     - -2,239.8
+     - +6.3 (FF)
+     - 1,215
+     - 0
+     - 0
+     - 7,850.8 die
+     - grade_1200.rst
+   * - 04185e1 layouts, timed at 4d9180d
+     - top
+     - release 1.3's routed A0 timed at 0.8333 ns, slack check only
+     - -12.0
+     - -12.5
+     - +3.8 (FF)
+     - 2,674
+     - 0
+     - 0
+     - 54,876.9 die
+     - grade_1200.rst
+   * - b565cad
+     - lane
+     - global route at 0.8333 ns, width from the utilization (69.120 um)
+     - +11.4 (global route)
+     - 0
+     - +3.6 (FF, global route)
+     - not counted
+     - 0
+     - not routed
+     - 7,950.2 die
+     - layout_1200.rst
+   * - f504d7d
+     - lane
+     - detailed route, width held at 68.256 um
+     - +13.6
+     - 0
+     - +6.2 (FF)
+     - 1,069
+     - 0
+     - 0
+     - 7,850.8 die, 54.0% placed
+     - layout_1200.rst
+   * - a2318ba
+     - distributor
+     - global route, scan enable at its func budget, floor missed
+     - -10.3
+     - -20.9
+     - +1.5 (FF)
+     - not counted
+     - 0
+     - not routed
+     - 5,700.0 die
+     - layout_1200.rst
+   * - 465921e
+     - distributor
+     - global route, bands of eight rows, scan enable at 450 ps
+     - +25.6
+     - 0
+     - +4.7 (FF)
+     - 1,894
+     - 0
+     - not routed
+     - 5,700.0 die, 51.2% placed
+     - layout_1200.rst
+   * - 465921e
+     - distributor
+     - detailed route, scan enable with no setup budget in the layout
+     - +52.5
+     - 0
+     - +7.0 (FF)
+     - 2,016
+     - 0
+     - 0
+     - 5,700.0 die, 50.1% placed
+     - layout_1200.rst
+   * - f076dcf
+     - lane
+     - detailed route, scan enable with no setup budget in the layout
+     - +20.4
+     - 0
+     - +6.1 (FF)
+     - 1,133
+     - 0
+     - 0
+     - 7,850.8 die, 53.8% placed
+     - layout_1200.rst
+   * - f076dcf
+     - top
+     - global route, scan enable and test mode at 200 ps, floor missed
+     - -46.1
+     - -197.6
+     - -28.9 (FF, global route)
+     - not counted
+     - 0
+     - not routed
+     - 54,876.9 die
+     - layout_1200.rst
+   * - 29c6678
+     - top
+     - detailed route, scan enable and test mode with no setup budget
+     - +12.7
+     - 0
+     - +5.2 (FF)
+     - 2,415
+     - 0
+     - 0
+     - 54,876.9 die
+     - layout_1200.rst
+   * - 575e200, distributor margin of -14 ps
+     - top
+     - detailed route on the widened distributor margin, taken back
+     - +12.0
+     - 0
+     - +5.2 (FF); flat -16.0
+     - 4,128
+     - 0
+     - 0
+     - 54,876.9 die
+     - layout_1200.rst
+   * - 492b7e5
+     - top
+     - detailed route with the FFT inputs' hold repair on the routed top
+     - +12.7
+     - 0
+     - +5.2 (FF); flat +5.2 on the flow's wires
+     - 3,647
+     - 0
+     - 0
+     - 54,876.9 die
+     - layout_1200.rst
+   * - 492b7e5
+     - top_b0
+     - outline shrink of that top
+     - +13.0
+     - 0
+     - +5.1 (FF); flat +4.9 on the flow's wires
+     - 3,681
+     - 0
+     - 0
+     - 49,385.8 die
+     - layout_1200.rst
