@@ -1,6 +1,6 @@
 # Pilaster-TRB
 
-Pilaster-TRB is the timing recovery bank of a coherent optical receiver DSP, built in ASAP7 for a core clock of 1.125 GHz.
+Pilaster-TRB is the timing recovery bank of a coherent optical receiver DSP, built in ASAP7 for a core clock of 1.125 GHz and, from release 2.0, of 1.2 GHz.
 It takes the forward FFT output of one polarization, 32 bins a cycle, steers the bins of four digital subcarriers to four lanes, estimates each subcarrier's timing error once a block by Godard band-edge correlation, and removes it by a linear phase ramp ahead of the subcarrier's inverse FFT.
 A bin distributor, four subcarrier lanes with three two-port SRAMs each, and a top with the APB register file, four proportional-integral loop filters and the output staging make 117,000 cells at synthesis and 138,000 placed cells after the clock trees and hold repair, against an estimate of 119,000 in the plan.
 The block comes in two revisions: A0, and B0, which gives the east tenth of A0's outline to the neighbouring block.
@@ -11,7 +11,7 @@ The block comes in two revisions: A0, and B0, which gives the east tenth of A0's
 
 ## Release 1.3
 
-Release 1.3 is the current release, made from one clean `make signoff` at commit 04185e1 in an empty build folder (runs/release_1_3.rst). The lane, the distributor, the top (A0), B0 against A0 (top_b0) and B0 against its own release 1.2 layout (top_b0_metal) all give SIGNOFF PASS, every own check passes on both revisions, and `signoff run --release` passes on all five configurations of that build.
+Release 1.3 was made from one clean `make signoff` at commit 04185e1 in an empty build folder (runs/release_1_3.rst). The lane, the distributor, the top (A0), B0 against A0 (top_b0) and B0 against its own release 1.2 layout (top_b0_metal) all give SIGNOFF PASS, every own check passes on both revisions, and `signoff run --release` passes on all five configurations of that build.
 It adds a sticky loss-of-lock flag, made in the top's metal layers alone on release 1.2's routed tops:
 
 - `STATUS` bits 7:4 are `LOST`, one for each lane, set when the lane's lock detector loses lock by an error, cleared by writing 1 or by the core reset (W1C); `ID` bits 15:8 read 0x02. The interface document gives the register and the cases where requests meet; the specification's section on the loss-of-lock flag gives the cycle in which `LOST` sets.
@@ -116,13 +116,13 @@ Sign-off's comparison of netlist and RTL rests 778 compare points of the lane's 
 | `doc/` | the specification (`spec.rst`, with the floorplan, clocking and port budgets), the interface (`interface.rst`), the integration notes and the review table |
 | `model/` | the bit-exact reference model, its self-checks and the generator of the testbench vectors |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | the self-checking top-level testbench, its clock gate checks and vectors; the four-state reset bench |
-| `constraints/` | SDC for each level, by mode (`func`, `shift`) and for the layout flow |
+| `tb/`, `tests/` | the self-checking top-level testbench, its clock gate checks and vectors, and the open items (`tb/pending`); the four-state reset bench and the bad inputs of the own checks |
+| `constraints/` | SDC for each level, by mode (`func`, `shift`) and for the layout flow, and the grades' periods and budgets (`grade.tcl`) |
 | `flow/` | the layout's Tcl stages and Python floorplan and pin scripts, by level, and the hand-off views |
-| `eco/` | revision B0, the outline-shrink ECO on A0's routed top; release 1.3's metal-only patch (`lost_flag.patch`), its scripts and the rebuild of release 1.2 (`make base`) |
+| `eco/` | revision B0, the outline-shrink ECO on A0's routed top |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing, SLVT and clocks, timing views by corner, spare cells, masks against a release |
-| `signoff/` | the sign-off configurations of lane, distributor, top and top_b0, the specification's limits and the open items |
+| `checks/` | the project's own sign-off scripts: scan shift, four-state reset, flat timing at each grade, SLVT and clocks, timing views by corner, spare cells, the lane's power against the top's count |
+| `signoff/` | the sign-off configurations of lane, distributor, top and top_b0 at 1.125 GHz and of the same four at 1.2 GHz (`*_1200.toml`), and the specification's limits of each grade |
 | `handoff/` | the generated pin tables of both revisions and the tables of spare cells (`handoff/spares/`) |
 | `runs/` | the runs table, run records, report excerpts and layout pictures |
 
@@ -132,14 +132,18 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 
 | Command | What it does |
 |---|---|
-| `make ci` (the test command, also `.ci/run`) | model checks, the function checks and mutants of every level, the lane through global placement with its checks and equivalence proof, the early sign-off of every level |
+| `make ci` (the test command, also `.ci/run`) | the lock of every configuration, the model checks, the function checks of every level at 1.2 GHz side by side, the mutants and coverage at 1.125 GHz beside the lane's flow through detailed placement with its checks and equivalence proof, and the early sign-off of every level at 1.2 GHz; about 15 minutes |
 | `make LEVEL=lane drt gds views` | one level to a routed database, GDS and views; `LEVEL` is `lane`, `distributor` or `top` |
 | `make b0` | revision B0 from A0's routed top, in `build/top_b0`; `make b0_equivalence` proves it against A0 |
-| `make handoff_top` | the hand-off views of both revisions into `build/handoff` |
-| `make signoff` | every level and B0 from a clean checkout to GDS, the equivalence proofs of the routed netlists, the hand-off views, the sign-off command on every configuration, the project's own checks on both revisions, and the tables of spares in `handoff/spares/` |
+| `make handoff_top` | the hand-off views of both revisions into `build/handoff`, with each mode's SDC at each grade |
+| `make signoff` | every level and B0 from a clean checkout to GDS at the 1.2 GHz grade, the equivalence proofs of the routed netlists, the hand-off views, the sign-off command on the eight configurations, the project's own checks on both revisions at both grades, and the tables of spares in `handoff/spares/` |
 | `make model` | the reference model's self-checks |
 | `make LEVEL=lane spares`, `make spares_cases` | the spare check on one level's routed database, and its three bad inputs |
 
+The layout is built for the grade that `GRADE` names (1200, the default); the sign-off configurations of each grade time the same layouts.
 A stage is redone when the content of its inputs changes.
 Builds go to `build/`, which `make signoff` creates when a fresh checkout has none.
-A whole `make signoff` wrote 11 GB there and ran for 50 minutes with `SIGNOFF_ARGS="-j 12 --record"` in release 1.2's run (runs/release_1_2.rst), so before it, point `build/` at a disk with room to spare, for example `ln -s /path/on/a/large/disk build`, and keep the link out of the repository.
+A whole `make signoff` writes over 10 GB there, so before it, point `build/` at a disk with room to spare, for example `ln -s /path/on/a/large/disk build`, and keep the link out of the repository.
+
+Release 1.3 is built from its own commit: `git checkout 04185e1` in a clone with the repository's whole history, then `make signoff` there.
+Its make rebuilds release 1.2 from commit 6213a0b first, so a shallow clone needs `git fetch --unshallow`.
