@@ -218,13 +218,13 @@ The last column names the testbench run, the model check or the run record that 
    * - R7-3
      - At 0.8333 ns a register on a port path may be clocked at most 41.67 ps from the mean (5% of the period), against 44.44 ps at 0.8888 ns. Release 1.3's top read 42.8 ps (A0) and 44.1 ps (B0) at SS, on ``lane_logic[0].u_output_stage.out_valid`` behind its clock gate.
      - high
-     - The tops are laid out again at 0.8333 ns, and sign-off's clock check of the new layouts at the grade decides. No change to the tree was made ahead of it.
-     - sign-off's clocks check of top_1200 and top_b0_1200
+     - The tops are laid out again at 0.8333 ns, and sign-off's clock check of the new layouts at the grade decides. No change to the tree was made ahead of it. Release 2.0's port registers lie within 31.0 ps (A0) and 32.7 ps (B0) of the mean.
+     - sign-off's clocks check of top_1200 and top_b0_1200 (pass in runs/release_2_0.rst)
    * - R7-4
      - Bounding the core to APB read path by one core period left -12.1 ps in B0 and +8.5 ps in A0 at SS on release 1.3's layouts, in func and shift. The path passes a chain of eight hold buffers (648 ps at SS) that the pclk path into ``apb_prdata`` needs under 300 ps of hold uncertainty.
      - high
-     - The layouts are built against the grade's bound of 833.3 ps, so repair sees the path. A fixed bound of 888.8 ps in this direction, which the bridge's sampling two pclk cycles after the acknowledge would also allow, was kept in reserve.
-     - sign-off's slack check of top, top_1200, top_b0 and top_b0_1200
+     - The layouts are built against the grade's bound of 833.3 ps, so repair sees the path. A fixed bound of 888.8 ps in this direction, which the bridge's sampling two pclk cycles after the acknowledge would also allow, was kept in reserve and not needed: the path meets the bound by +20.4 ps in B0 and +30.0 ps in A0 at 1.2 GHz.
+     - sign-off's slack check of top, top_1200, top_b0 and top_b0_1200 (runs/release_2_0.rst)
    * - R7-5
      - With the outline held, the lane placed at 53.76% at 0.8333 ns against the floorplan check's 54%, so its placed logic may grow by only about 18 um2. The distributor placed at 51.2% while the layout timed the scan enable at the core period.
      - medium
