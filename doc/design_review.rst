@@ -223,7 +223,7 @@ The last column names the testbench run, the model check or the run record that 
    * - R7-4
      - Bounding the core to APB read path by one core period left -12.1 ps in B0 and +8.5 ps in A0 at SS on release 1.3's layouts, in func and shift. The path passes a chain of eight hold buffers (648 ps at SS) that the pclk path into ``apb_prdata`` needs under 300 ps of hold uncertainty.
      - high
-     - The layouts are built against the grade's bound of 833.3 ps, so repair sees the path. A fixed bound of 888.8 ps in this direction, which the bridge's sampling two pclk cycles after the acknowledge would also allow, was kept in reserve and not needed: the path meets the bound by +20.4 ps in B0 and +30.0 ps in A0 at 1.2 GHz.
+     - The layouts are built against the grade's bound of 833.3 ps, so repair sees the path. A fixed bound of 888.8 ps in this direction, which the bridge's sampling two pclk cycles after the acknowledge would also allow, was kept in reserve and not needed: the path meets the bound by +20.4 ps in B0 and by +30.0 ps in A0's shift mode at 1.2 GHz, and A0's func mode by at least its worst slack of +21.0 ps.
      - sign-off's slack check of top, top_1200, top_b0 and top_b0_1200 (runs/release_2_0.rst)
    * - R7-5
      - With the outline held, the lane placed at 53.76% at 0.8333 ns against the floorplan check's 54%, so its placed logic may grow by only about 18 um2. The distributor placed at 51.2% while the layout timed the scan enable at the core period.

@@ -2,12 +2,33 @@
 
 Pilaster-TRB is the timing recovery bank of a coherent optical receiver DSP, built in ASAP7 for a core clock of 1.125 GHz and, from release 2.0, of 1.2 GHz.
 It takes the forward FFT output of one polarization, 32 bins a cycle, steers the bins of four digital subcarriers to four lanes, estimates each subcarrier's timing error once a block by Godard band-edge correlation, and removes it by a linear phase ramp ahead of the subcarrier's inverse FFT.
-A bin distributor, four subcarrier lanes with three two-port SRAMs each, and a top with the APB register file, four proportional-integral loop filters and the output staging make 117,000 cells at synthesis and 138,000 placed cells after the clock trees and hold repair, against an estimate of 119,000 in the plan.
+A bin distributor, four subcarrier lanes with three two-port SRAMs each, and a top with the APB register file, four proportional-integral loop filters and the output staging make 119,000 cells at synthesis and 141,000 placed cells after the clock trees and hold repair in release 2.0, against an estimate of 119,000 in the plan.
 The block comes in two revisions: A0, and B0, which gives the east tenth of A0's outline to the neighbouring block.
 
 | Revision A0, 348.624 x 157.41 um | Revision B0, 313.74 x 157.41 um |
 |---|---|
 | ![Routed top of revision A0: four lanes above the distributor strip, the control column on the east](runs/top_routed_small.png) | ![Routed top of revision B0: the control logic east of lane 3](runs/top_b0_routed_small.png) |
+
+## Release 2.0
+
+Release 2.0 is the current release, made from one clean `make signoff` at commit 492b7e5 in an empty build folder (runs/release_2_0.rst).
+It adds a 1.2 GHz grade of the core clock (period 0.8333 ns) as a drop-in part: the same function cycle for cycle, the same outlines, pins and macro places in A0 and B0.
+One layout of each level and revision is built at 0.8333 ns and signed off at both grades.
+
+- At 1.125 GHz the lane, the distributor, the top (A0) and B0 give SIGNOFF PASS, every own check passes on both revisions, and `signoff run --release` passes on all four.
+- At 1.2 GHz every check of lane_1200, distributor_1200, top_1200 and top_b0_1200 passes but the locked testbench's `timing` run and the coverage, mutant and gate simulation checks that need it, so they give SIGNOFF OPEN and **the 1.2 GHz grade is not signed off**. At 0.8333 ns that run's random gaps start no block 76 or 77 cycles after the previous one, so its own check that both sides of the timing word rule were reached fails, while every block agrees with the model; at 0.8888, 0.87, 0.85 and 0.80 ns, and with other seeds, it passes (tb/README.rst, tb/pending). The own checks, flat timing at 1.2 GHz among them, pass.
+
+What changed from release 1.3:
+
+- Every level is laid out again from the RTL at 0.8333 ns, so every mask changes. The outlines, the pin tables in `handoff/`, the LEF footprints and the macro places are release 1.3's.
+- `LOST` comes from the RTL's own logic in every layout. The RTL is release 1.3's, unchanged, and release 1.3's metal patch and its rebuild of release 1.2 left the tree.
+- The constraints give each grade's period and FFT and lane budgets once (`constraints/grade.tcl`); every sign-off mode names its grade.
+- The layout's constraints give the scan enables no setup budget at the core period, the lane's width is held at 68.256 um, the distributor's input register bands are eight rows, and the routed top gets 26 ps more hold on its FFT inputs for flat timing (runs/layout_1200.rst).
+- The hand-off's port budgets count from the register nearest the mean clock arrival at every corner, and the hand-off holds each mode's SDC at each grade (`doc/integration.rst`).
+- Both grades count each lane at 20 mW, and `checks/lane_power.py` holds the lane's runs to it (17.23 mW at 1.125 GHz, 17.61 mW at 1.2 GHz).
+- Release 1.3's layouts timed at 1.2 GHz are recorded in runs/grade_1200.rst, and the grade's review in `doc/design_review.rst` (R7-1 to R7-8).
+
+Release 1.3 is built from its own commit (see Use). The records of releases 1.0 to 1.3 below stand as they were.
 
 ## Release 1.3
 
@@ -76,38 +97,36 @@ Its record is runs/release.rst: the lane and the distributor signed off, and the
 
 ## Status
 
-Figures from release 1.3's clean run at commit 04185e1 (runs/release_1_3.rst). The lane and the distributor are release 1.2's, rebuilt byte for byte, so their figures are those of release 1.2's run too.
+Figures from release 2.0's clean run at commit 492b7e5 (runs/release_2_0.rst), at both grades. Setup is at SS and hold at FF; B0's partitions are A0's.
 
-| Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | A0 | B0 |
-|---|---|---|
-| sign-off | SIGNOFF PASS for lane, distributor and top; every own check passes | SIGNOFF PASS for top_b0 and top_b0_metal; every own check passes |
-| core clock 1.125 GHz, setup uncertainty 27 ps | setup slack at SS: lane +24.1 ps, distributor +76.1 ps, top +43.5 ps | top +26.3 ps (partitions as A0) |
-| hold uncertainty 8 ps, at FF | lane +6.3 ps, distributor +7.3 ps, top +3.8 ps | top +1.8 ps |
-| flat timing across the hierarchy | setup +23.7 ps at SS; hold +3.4 ps at FF | setup +23.7 ps, hold +1.1 ps |
-| APB 100 MHz, uncertainty 0.3 ns, input 4.0 ns, output 4.5 ns | met | met |
-| FFT input delay 580 ps, lane output delay 400 ps | met | met |
-| scan shift mode at 100 MHz | met, every chain flushed | met, every chain flushed |
-| throughput 32 bins a cycle | 32.0 | same logic |
-| timing loop at most 18 cycles | 12 | same logic |
-| SLVT at most 28% of cells | lane 18.1%, distributor 4.6%, top 14.9% | top 14.9% |
-| utilization: lane 53%, distributor 50% (placed, spares counted) | lane 53.3%, distributor 50.0% (55.8% and 56.8% routed) | partitions as A0 |
-| plain top channels at most 12 um | largest plain square 11.50 um | 9.75 um |
-| outline about 2.2:1, pins clear of the east tenth | 2.215:1; north and south pins west of x = 281 | 0.9 of A0's width and A0's height; no north, south or west pin moved |
-| frozen outlines: lane 7,950, distributor 5,750, top 56,000 um2 | 7,850.8, 5,700.0, 54,876.9 | 49,385.8 (at most 0.9 of A0) |
-| layers: lane M5, distributor M6, top M7, M8/M9 power | met | met |
-| static drop at most 3% (top 2.0%, partitions 1.0%), 2 mW per buffer macro | lane 0.42%, distributor 0.19%; top 1.01% VDD, 1.10% VSS | top 1.01% VDD, 1.10% VSS |
-| power of the workload | lane 35.71 mW (10.98 mW without its macros), distributor 8.56 mW, top 86.17 mW | top 86.16 mW |
-| DRC, LVS, equivalence | pass at every level; each level's routed netlist proven equal to the RTL, the patched top with the new RTL | pass; B0's netlist proven equal to A0's and to the RTL |
-| coverage 90% of lines and branches | lane 99.8% / 99.7%, distributor 100% / 100%, top 99.8% / 99.5% | as A0 |
-| mutants | lane 100% (control 85%), distributor 100% (95%), top 93.3% (85%); survivors in tb/README.rst | as A0 |
-| hold cells | lane 1,215, distributor 2,012, top 2,674 | top 2,702 |
-| spare cells, every register within 30 um of a group | lane 12 groups, distributor 9, top 26; 0.35%, 0.34% and 0.11% of the cores; 2.40, 1.69 and 5.20 uW of leakage at SS | top 26 groups, 0.12% |
-| metal-only change (release 1.3) | 62 spares used, 0 cells added, removed, resized or moved, 107 nets rerouted; masks M1, V1, M2, V2, M3, V3, M4 changed | the same spares and counts; the same masks |
+| Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | 1.125 GHz, A0 | 1.125 GHz, B0 | 1.2 GHz, A0 | 1.2 GHz, B0 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS for lane, distributor and top; every own check passes | SIGNOFF PASS for top_b0; every own check passes | SIGNOFF OPEN for lane_1200, distributor_1200 and top_1200 on the bench's timing run alone (tb/pending); every own check passes | SIGNOFF OPEN for top_b0_1200, as A0 |
+| core clock, setup uncertainty 27 ps | lane +80.9 ps, distributor +73.3 ps, top +50.2 ps | top +54.5 ps | lane +25.4 ps, distributor +55.8 ps, top +21.0 ps | top +20.4 ps |
+| hold uncertainty 8 ps, at FF | lane +6.1 ps, distributor +3.9 ps, top +2.9 ps | top +1.6 ps | as at 1.125 GHz | as at 1.125 GHz |
+| flat timing across the hierarchy | setup +64.6 ps, hold +3.0 ps | setup +57.2 ps, hold +1.6 ps | setup +21.0 ps, hold +3.0 ps | setup +20.3 ps, hold +1.6 ps |
+| APB 100 MHz, uncertainty 0.3 ns, input 4.0 ns, output 4.5 ns | met | met | met | met |
+| FFT input delay (580 ps, 542 ps at 1.2 GHz), lane output delay (400 ps, 375 ps) | met | met | met | met |
+| scan shift mode at 100 MHz | met, every chain flushed | met, every chain flushed | met | met |
+| throughput 32 bins a cycle | 32.0 | same logic | 32.0 | same logic |
+| timing loop at most 18 cycles | 12 | same logic | 12 | same logic |
+| SLVT at most 28% of cells | lane 20.6%, distributor 0.1%, top 13.5% | top 13.5% | same layouts | same layouts |
+| utilization: lane 53%, distributor 50% (placed, spares counted) | lane 53.8%, distributor 50.1% (56.2% and 56.7% routed) | partitions as A0 | same layouts | same layouts |
+| plain top channels at most 12 um | largest plain square 10.75 um | 9.75 um | same layouts | same layouts |
+| outline about 2.2:1, pins clear of the east tenth | 348.624 x 157.41 um, 2.215:1, release 1.3's | 313.74 x 157.41 um, release 1.3's; no north, south or west pin moved | same | same |
+| die areas held to release 1.3's | lane 7,850.8, distributor 5,700.0, top 54,876.9 um2 | 49,385.8 um2 | the 1.2 GHz windows met | met |
+| layers: lane M5, distributor M6, top M7, M8/M9 power | met | met | met | met |
+| static drop at most 3% (top 2.0%, partitions 1.0%), 2 mW per buffer macro, lanes at 20 mW | lane 0.42%, distributor 0.19%, top 1.03% | top 1.03% | lane 0.44%, distributor 0.21%, top 1.06% | top 1.07% |
+| power of the workload | lane 35.86 mW (11.23 mW without its macros), distributor 8.50 mW, top 94.10 mW | top 94.08 mW | lane 37.41 mW (11.61 mW), distributor 9.00 mW, top 94.92 mW | top 94.90 mW |
+| DRC, LVS, equivalence | pass at every level; every routed netlist proven equal to the RTL | pass; B0's netlist proven equal to A0's and to the RTL | pass | pass |
+| coverage 90% of lines and branches | lane 99.8% / 99.7%, distributor 100% / 100%, top 99.8% / 99.5% | as A0 | open: stops on the bench's timing run | open |
+| mutants | lane 100% (control 85%), distributor 100% (95%), top 93.3% (85%); survivors in tb/README.rst | as A0 | open: stops on the bench's timing run | open |
+| hold cells | lane 1,133, distributor 2,016, top 3,647 (1,232 on the FFT inputs) | top 3,681 | same layouts | same layouts |
+| cells | 119,011 at synthesis; lane 24,311, distributor 24,836, top 18,897 placed and routed | top 18,931 | same layouts | same layouts |
 
 Timing and power through the SRAM macros rest on their typical-only model with a 10% derate and are estimates.
-Hold at the top is met with less than 4 ps on `pclk` paths into and inside the APB bridge, in sign-off and flat, beyond the APB clock's 300 ps of uncertainty; on the core clock the least hold at the top was +5.2 ps (A0) and +3.2 ps (B0) in release 1.2's sign-off, beyond its 8 ps.
-Sign-off's DRC checks a sample of each die's windows (in release 1.2's run 36 of the lane's 84, 36 of the distributor's 84, 112 of A0's 560 and 103 of B0's 512); the rest are unchecked by the deck in this run.
-Sign-off's comparison of netlist and RTL rests 778 compare points of the lane's rotators and 272 of the top's loop filters on random cycles; the project's equivalence proof of each routed netlist covers them.
+Hold at the tops is met with under 3 ps on `pclk` paths into the APB bridge, beyond the APB clock's 300 ps of uncertainty.
+Sign-off's DRC checks a sample of each die's windows; the rest are unchecked by the deck.
 
 ## Layout of the repository
 
