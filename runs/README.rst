@@ -888,3 +888,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die
      - layout_1200.rst
+   * - 492b7e5
+     - lane
+     - clean make signoff, SIGNOFF PASS at 1.125 GHz, OPEN at 1.2 GHz on the bench's timing run
+     - +80.9; +25.4 at 1.2 GHz
+     - 0
+     - +6.1 (FF)
+     - 1,133
+     - 0
+     - 0
+     - 7,850.8 die, 53.8% placed
+     - release_2_0.rst
+   * - 492b7e5
+     - distributor
+     - clean make signoff, the same verdicts
+     - +73.3; +55.8 at 1.2 GHz
+     - 0
+     - +3.9 (FF)
+     - 2,016
+     - 0
+     - 0
+     - 5,700.0 die, 50.1% placed
+     - release_2_0.rst
+   * - 492b7e5
+     - top
+     - clean make signoff, the same verdicts, every own check passed
+     - +50.2; +21.0 at 1.2 GHz
+     - 0
+     - +2.9 (FF)
+     - 3,647
+     - 0
+     - 0
+     - 54,876.9 die
+     - release_2_0.rst
+   * - 492b7e5
+     - top_b0
+     - clean make signoff, the same verdicts, every own check passed
+     - +54.5; +20.4 at 1.2 GHz
+     - 0
+     - +1.6 (FF)
+     - 3,681
+     - 0
+     - 0
+     - 49,385.8 die
+     - release_2_0.rst
