@@ -12,7 +12,7 @@ Synthesis without a clock
 The first lane synthesized to 20,160 cells with 0.1% SLVT and a setup slack of -479.6 ps after synthesis.
 Its log showed the cause: ``get_clocks: nothing is named clk`` for every line after ``create_clock``.
 The constraints now source the grade file beside them, and synthesis reads an SDC in a sandbox that reads only in the folders it is given, so the grade file was not found, the period was unset and no clock was made.
-The synthesis script now reads the grade file first with the helper's folder, then the SDC with the constraints folder (``tools/README.rst``).
+The synthesis script now reads the grade file first with the folder of the sign-off command's SDC procedures, then the SDC with the constraints folder (``tools/README.rst``).
 The lane then synthesized to 21,638 cells, 19.3% SLVT, +56.9 ps.
 
 Lane width
