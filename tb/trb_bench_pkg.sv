@@ -268,7 +268,7 @@ package trb_bench_pkg;
     endfunction
 
     // Queue a frame, with idle beats inside and before its last beat
-    function void push_frame(FrameData frame, int idle_percent, int last_gap, bit mark, Config map);
+    function void push_frame(FrameData frame, int idle_percent, int last_gap, bit mark, Config map, int last_position = -1);
       beat_t beat;
       for (int t = 0; t < words; t++) begin
         if ((t > 0) && (idle_percent > 0)) begin
@@ -277,6 +277,10 @@ package trb_bench_pkg;
           end
         end
         if (t == 63) begin
+          // Aimed frame: size the last gap to put the last beat at last_position
+          if (last_position >= 0) begin
+            last_gap = (last_position > queue.size()) ? last_position - queue.size() : 0;
+          end
           push_idle(last_gap);
         end
         beat = make_beat(1, t == 0, frame_beat(frame, t, map));

@@ -658,6 +658,11 @@ module trb_tb;
     traffic.push_frame(frame, idle_percent, last_gap, mark, committed);
   endfunction
 
+  // Frame whose last beat completes the given number of edges after the frame queued before it
+  function automatic void push_aimed_frame(FrameData frame, int idle_percent, longint previous_end, int interval);
+    traffic.push_frame(frame, idle_percent, 0, 0, committed, int'(previous_end + interval - edge_count - 1));
+  endfunction
+
   function automatic void push_idle(int cycles);
     traffic.push_idle(cycles);
   endfunction
@@ -1469,6 +1474,7 @@ module trb_tb;
     real tau [4];
     int start [4];
     int gap [4];
+    longint previous_end;
 
     note("timing: a zero timing word passes every bin unchanged");
     traffic.idle_noise = 1;
@@ -1516,7 +1522,16 @@ module trb_tb;
       if (n % 3 == 0) begin
         push_idle(rand_range(0, 24));
       end
-      push_frame(traffic.slope_frame(tau, 250, start, gap), (n % 4 == 1) ? 3 : 0, (n % 2 == 1) ? rand_range(10, 17) : 0, 0);
+
+      // Aim three frames at each side of the timing word rule, draw the rest
+      if (n % 12 == 7) begin
+        push_aimed_frame(traffic.slope_frame(tau, 250, start, gap), 0, previous_end, rand_range(76, 77));
+      end else if (n % 12 == 11) begin
+        push_aimed_frame(traffic.slope_frame(tau, 250, start, gap), 0, previous_end, rand_range(78, 80));
+      end else begin
+        push_frame(traffic.slope_frame(tau, 250, start, gap), (n % 4 == 1) ? 3 : 0, (n % 2 == 1) ? rand_range(10, 17) : 0, 0);
+      end
+      previous_end = edge_count + traffic.queue.size();
     end
     wait_quiet();
     note($sformatf("timing: %0d blocks started 76 or 77 cycles after the previous, %0d started 78 to 80 after",
