@@ -116,7 +116,7 @@ SHELL = /bin/bash
 	cts grt drt gds views handoff routed_picture \
 	checks equivalence routed_equivalence routed_equivalence_run ci ci-lane picture run clean \
 	placed_views groute congestion_picture timing_func simulate \
-	flat_timing floorplan_placed signoff small_picture spare_reach spare_picture
+	flat_timing floorplan_placed signoff release small_picture spare_reach spare_picture
 
 # A stage runs again only when the digest of its inputs' content differs
 # from the one stamped at its last run, so that file dates never count.
@@ -298,7 +298,7 @@ routed_equivalence_run:
 
 # Continuous integration, at the 1.2 GHz grade that the layout is built
 # for: the lock of every configuration, the function checks of every level
-# side by side, then the mutants and the coverage (at 1.125 GHz) beside the lane's flow
+# side by side, then the mutants and the coverage beside the lane's flow
 # through detailed placement with its checks and its proof, and the early
 # sign-off of every level. The top is synthesized on the views of the
 # placed partitions, which CI builds in a minute. Each job writes its own
@@ -331,11 +331,8 @@ ci:
 	done
 	ci_wait $(CI_LEVELS)
 
-	# Mutants and coverage beside the flow, at the 1.125 GHz grade. At 0.8333 ns
-	# the locked bench's timing run fails its own check that its gaps reach
-	# both sides of the timing word rule (tb/pending), and a bench run that
-	# fails stops both checks.
-	signoff run signoff/top.toml --only mutants,coverage -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/mutants \
+	# mutants and coverage beside the flow
+	signoff run signoff/top_1200.toml --only mutants,coverage -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/mutants \
 	  > $(CI_OUT)/mutants.log 2>&1 &
 	pid[mutants]=$$!
 	{
@@ -546,6 +543,36 @@ signoff:
 	  exit 1
 	fi
 	echo "signoff: PASS, every configuration signed off and every own check passed"
+
+# Release bars on every configuration, after make signoff in the same
+# build, a group at a time as make signoff runs them
+RELEASE_RUNS = build/signoff_release
+release:
+	mkdir -p $(RELEASE_RUNS)
+	failed=""
+	for group in $(SIGNOFF_GROUPS); do
+	  configs=$${group%%:*}
+	  pids=()
+	  for config in $${configs//,/ }; do
+	    echo "release: signoff run signoff/$$config.toml --release -j $${group#*:}"
+	    signoff run signoff/$$config.toml --release --out $(RELEASE_RUNS)/$$config -j $${group#*:} \
+	      > $(RELEASE_RUNS)/$$config.log 2>&1 &
+	    pids+=($$!)
+	  done
+	  wait "$${pids[@]}" || true
+	  for config in $${configs//,/ }; do
+	    tail -n 1 $(RELEASE_RUNS)/$$config.log
+	    case "$$(tail -n 1 $(RELEASE_RUNS)/$$config.log)" in
+	      "SIGNOFF PASS"*) ;;
+	      *) failed="$$failed $$config" ;;
+	    esac
+	  done
+	done
+	if [ -n "$$failed" ]; then
+	  echo "release: FAIL ($${failed# })"
+	  exit 1
+	fi
+	echo "release: PASS on every configuration"
 
 clean:
 	rm -rf $(BUILD_DIR)
