@@ -321,11 +321,21 @@ A path with less slack than that needs a nearer group, or a change of the base l
 A change must meet both grades, because one layout serves both.
 A spare flop's clock arrives later than that of the registers around it, so time the changed paths with the spare's own clock.
 
+Release 2.1
+-----------
+
+Release 2.1 signs off the 1.2 GHz grade on release 2.0's layouts, so a block of release 2.0 is a block of release 2.1 at either grade.
+Only the testbench changed.
+Release 2.1's run rebuilt every level and both revisions from the RTL, and the routed databases, DEFs, netlists and parasitics came out equal to release 2.0's byte for byte.
+Its GDS files differ from release 2.0's only in the dates that the library and cell headers carry, and its hand-off timing models, abstracts, constraints and pin tables are equal byte for byte.
+The masks and the tables of spares are therefore release 2.0's, and everything below on release 2.0 holds for release 2.1.
+
 Release 2.0
 -----------
 
 Release 2.0 adds the 1.2 GHz grade.
-Every level of both revisions is laid out again from release 1.3's RTL at the 1.2 GHz period, and the same layouts are signed off at 1.125 GHz and at 1.2 GHz.
+Every level of both revisions is laid out again from release 1.3's RTL at the 1.2 GHz period, and the same layouts are timed at both grades.
+Release 2.0 signed off the 1.125 GHz grade, and release 2.1 signs off both.
 The budgets of each grade at the block's pins are given under Clocks, Port budgets and Resets.
 
 .. list-table::

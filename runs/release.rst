@@ -86,3 +86,12 @@ At a release the extra bench with the clock gate checks does not count: the lane
 
 Excerpts of each configuration's run, with the worst setup and hold paths of each mode, are in runs/signoff/.
 Flat hold at A0 (+0.2 ps) and sign-off hold at B0 (+0.3 ps) are met with little to spare.
+
+Release notes
+-------------
+
+This section stood in the README until release 2.1.
+
+Release 1.0 contains both revisions of the block: the RTL and its testbench, the constraints of both modes, the flow that builds every level from the RTL and B0 from A0 by a scripted ECO, the sign-off configurations, and the hand-off views of the chip top that ``make handoff_top`` writes (GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the SDC of each mode and the pin tables in ``handoff/``).
+The integration notes (``doc/integration.rst``) cover both revisions.
+The lane and the distributor signed off, and the top of both revisions gave SIGNOFF OPEN on the drop check alone.

@@ -133,3 +133,32 @@ Its hold reports at FF, split by clock, give the least hold of each:
      - +4.1, ``u_regs.grid_register[1].codes[19]``
      - +4.4, ``u_regs.window_delay[36]``
      - +4.1, ``u_regs.grid_register[1].codes[19]``
+
+Release notes
+-------------
+
+This section stood in the README until release 2.1.
+
+Release 1.1 was made from one clean ``make signoff`` at commit d174376 in an empty build folder: the lane, the distributor, the top (A0) and B0 all give SIGNOFF PASS, every own check passes on both revisions, and ``signoff run --release`` passes on all four configurations of that build.
+It contains what release 1.0 contains, with these changes:
+
+- The partitions' supply pins are the pieces of their straps where the top's straps land: for a lane, the M5 pieces under the top's M6 straps; for the distributor, the M6 pieces under the top's M7 straps. One setting gives both the top's straps and the pins (runs/landings.rst). Release 1.0's 'tool:' rows had described the drop check wrongly; with the new pins the top's drop check passes and the rows are gone.
+- The top's M8 straps stand at half the M9 pitch (5.4 um), which halved the top's drop to 0.94% on VDD and 1.05% on VSS (runs/mesh_m8.rst). The M9 straps, the block's supply pins, are unchanged.
+- The top's limits count each lane at 18.0 mW for power and drop, and the top's power is 86.09 mW.
+- The distributor's layout keeps 6 ps more hold on its FFT inputs than sign-off asks, and the top's routed hold floor is 5 ps, for the steps to the flat netlist and to sign-off measured on the FFT inputs (runs/flat_hold.rst, runs/landings.rst).
+- Flat timing reads each level's netlist and parasitics from its sign-off run and counts port budgets from the hand-off constraints' reference pins (runs/flat_hold.rst).
+- The report excerpts take each mode's path of least slack and check it against the run's figure; ``make signoff`` creates the build folder in a fresh checkout.
+
+The hand-off views of both revisions (``make handoff_top``) come from this run; the pin tables in ``handoff/`` are unchanged from release 1.0, and the supply pins of the partitions inside the block are new (``doc/integration.rst``).
+
+Since release 1.1
+-----------------
+
+This section stood in the README until release 2.1.
+
+These change no layout and no figure of release 1.1; a clean ``make signoff`` at commit 5398d12 repeated all of them.
+
+- ``make signoff`` proves each level's routed netlist and B0's equal to the RTL (runs/routed_equivalence.rst).
+- The A0 own checks hold the partitions' timing views corner against corner, so that a fast view can't carry slow delays (runs/view_corners.rst).
+- Sign-off's DRC checks a sample of each die's windows; further draws of the sample on the repeated run's build passed at every level and brought the windows checked to 76% of the lane, 79% of the distributor, 38% of A0's top and 37% of B0's (runs/drc_review.rst). The rest of the windows are unchecked by the deck.
+- Each note of the sign-off command's notes on closing at version 1.6d that concerns the kit or every kit is set against the file of the flow that follows it (runs/closing_notes.rst); no run was made for it.

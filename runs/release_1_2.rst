@@ -212,3 +212,56 @@ Release runs
 Each release run also passed the record check against the figures that ``make signoff`` had recorded, and the lock check.
 At a release only the design's own bench counts for mutants: the lane read 96.7% (control 85%), the distributor 96.7% (90%) and the top 93.3% (85%), over their bars.
 Excerpts of each configuration's run, with the worst setup and hold paths of each mode and the release run's verdict, are in runs/signoff/.
+
+Release notes
+-------------
+
+This section stood in the README until release 2.1.
+
+Release 1.2 was made from one clean ``make signoff`` at commit 6213a0b in an empty build folder: the lane, the distributor, the top (A0) and B0 all give SIGNOFF PASS, every own check passes on both revisions, and ``signoff run --release`` passes on all four configurations of that build.
+It is the base for metal-only changes: every level of both revisions carries spare cells, and its routed databases are the start of the next change's frozen check.
+It contains what release 1.1 contains, with these changes:
+
+- Every level carries groups of spare cells, LVT, each with tie cells, inverters, buffers, two-input gates, an AOI and an OAI gate, an XOR gate, a full adder (not in the distributor) and two scan flops, so that every register has a group within 30 um (the specification's section on spare cells; runs/spares.rst). The flow inserts them after global placement, and the RTL is unchanged.
+- The spare flops are in the scan chains, and join the ungated clock after the tree is built, so they don't steer the tree builder.
+- The top's clock tree is built without skew on purpose, as the partitions' always were, because with a bound of 20 ps the loop filters' product registers came out early and the top missed its global route floor in two of four trials (runs/spares.rst).
+- ``make signoff`` runs the spare check (``checks/spares.tcl``) on every level of both revisions, with three bad inputs that must fail it, and writes the tables of spares into ``handoff/spares/``. The integration notes (``doc/integration.rst``) say how a metal-only change uses them.
+
+The hand-off views of both revisions carry the spares, and the pin tables in ``handoff/`` are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Lane (each of 4)
+     - Distributor
+     - Top A0
+     - Top B0
+   * - groups, cells
+     - 12, 228
+     - 9, 162
+     - 26, 494
+     - 26, 494
+   * - area, share of the core
+     - 27.12 um2, 0.35%
+     - 18.90 um2, 0.34%
+     - 58.76 um2, 0.11%
+     - 58.76 um2, 0.12%
+   * - farthest register from a group (reach 30 um)
+     - 25.7 um
+     - 25.1 um
+     - 24.8 um
+     - 21.6 um
+   * - leakage at SS
+     - 2.40 uW
+     - 1.69 uW
+     - 5.20 uW
+     - 5.20 uW
+   * - spare flops and their clock against nearby registers
+     - 24, -1.5 to +16.1 ps
+     - 18, +0.6 to +3.1 ps
+     - 45 on clk, 7 on pclk, -2.5 to +37.4 ps
+     - as A0, -2.5 to +37.7 ps
+
+
+The block holds 83 groups and 1,568 spare cells in all; the tables are in ``handoff/spares/``, and runs/lane_spares.png, runs/top_spares.png and their kin show where the groups are.

@@ -210,3 +210,18 @@ The hand-off constraints of that run named ``lane_logic[1].u_loop_filter.filter_
 Commit 38751c9 puts the free spare buffer of group 08 on that path in both revisions (lost_patch.rst), and commit 04185e1 adds the ``lost`` run to the design's own bench, whose mutant score binds at a release.
 Beside those two, the run at 04185e1 differs from the first by commit 002cbc3, which added a check at exactly the lock threshold and sweeps of a loop disable and a ``LOCK_THRESH`` raise to the ``lost`` run (lost_tests.rst); this run's mutants ran with them.
 With ``lost`` in the design's own bench, that bench alone catches 93.3% of the top's mutants (bar 85%; 90.0% in the first run) and 85% of its control mutants (bar 70%).
+
+Release notes
+-------------
+
+This section stood in the README until release 2.1.
+
+Release 1.3 was made from one clean ``make signoff`` at commit 04185e1 in an empty build folder. The lane, the distributor, the top (A0), B0 against A0 (top_b0) and B0 against its own release 1.2 layout (top_b0_metal) all give SIGNOFF PASS, every own check passes on both revisions, and ``signoff run --release`` passes on all five configurations of that build.
+It adds a sticky loss-of-lock flag, made in the top's metal layers alone on release 1.2's routed tops:
+
+- ``STATUS`` bits 7:4 are ``LOST``, one for each lane, set when the lane's lock detector loses lock by an error, cleared by writing 1 or by the core reset (W1C); ``ID`` bits 15:8 read 0x02. The interface document gives the register and the cases where requests meet; the specification's section on the loss-of-lock flag gives the cycle in which ``LOST`` sets.
+- The change uses 62 of the top's 494 spare cells in both revisions, 8 of them spare flops, and moves the D pins of six read hold registers onto them (``eco/lost_flag.patch``; runs/lost_patch.rst). One of the 62, a buffer, delays the scan input ``scan_in[19]`` for hold, since the patch moved the register from which the port budgets count. No cell is added, removed, moved or resized. runs/top_patch.png and runs/top_b0_patch.png draw the patch's wires.
+- Only the masks M1, V1, M2, V2, M3, V3 and M4 differ from release 1.2's, in A0 and in B0; every base layer, V4 and up and M5 and up are unchanged (``make masks_a0``, ``make masks_b0``).
+- ``make signoff`` rebuilds release 1.2 from its own sources (``make base``), holds it to release 1.2's netlists, DEFs and views byte for byte, and makes the patch on both revisions' routed tops. The lane and the distributor are release 1.2's.
+
+The pin tables in ``handoff/``, the LEF and the outlines are unchanged; the top's timing models, netlist, parasitics and GDS are new (``doc/integration.rst``).

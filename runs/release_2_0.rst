@@ -249,3 +249,27 @@ Not checked
 - ``--release`` on the 1.2 GHz configurations, which cannot pass with open items.
 - Sign-off's DRC samples windows of each die, and the rest are unchecked by the deck.
 - Timing and power through the buffer macros rest on their typical-only model with a 10% derate and are estimates.
+
+Release notes
+-------------
+
+This section stood in the README until release 2.1.
+
+Release 2.0 was made from one clean ``make signoff`` at commit 492b7e5 in an empty build folder.
+It adds a 1.2 GHz grade of the core clock (period 0.8333 ns) as a drop-in part: the same function cycle for cycle, the same outlines, pins and macro places in A0 and B0.
+One layout of each level and revision is built at 0.8333 ns and signed off at both grades.
+
+- At 1.125 GHz the lane, the distributor, the top (A0) and B0 give SIGNOFF PASS, every own check passes on both revisions, and ``signoff run --release`` passes on all four.
+- At 1.2 GHz every check of lane_1200, distributor_1200, top_1200 and top_b0_1200 passes but the locked testbench's ``timing`` run and the coverage, mutant and gate simulation checks that need it, so they give SIGNOFF OPEN and **the 1.2 GHz grade is not signed off**. At 0.8333 ns that run's random gaps start no block 76 or 77 cycles after the previous one, so its own check that both sides of the timing word rule were reached fails, while every block agrees with the model; at 0.8888, 0.87, 0.85 and 0.80 ns, and with other seeds, it passes (tb/README.rst, tb/pending). The own checks, flat timing at 1.2 GHz among them, pass.
+
+What changed from release 1.3:
+
+- Every level is laid out again from the RTL at 0.8333 ns, so every mask changes. The outlines, the pin tables in ``handoff/``, the LEF footprints and the macro places are release 1.3's.
+- ``LOST`` comes from the RTL's own logic in every layout. The RTL is release 1.3's, unchanged, and release 1.3's metal patch and its rebuild of release 1.2 left the tree.
+- The constraints give each grade's period and FFT and lane budgets once (``constraints/grade.tcl``); every sign-off mode names its grade.
+- The layout's constraints give the scan enables no setup budget at the core period, the lane's width is held at 68.256 um, the distributor's input register bands are eight rows, and the routed top gets 26 ps more hold on its FFT inputs for flat timing (runs/layout_1200.rst).
+- The hand-off's port budgets count from the register nearest the mean clock arrival at every corner, and the hand-off holds each mode's SDC at each grade (``doc/integration.rst``).
+- Both grades count each lane at 20 mW, and ``checks/lane_power.py`` holds the lane's runs to it (17.23 mW at 1.125 GHz, 17.61 mW at 1.2 GHz).
+- Release 1.3's layouts timed at 1.2 GHz are recorded in runs/grade_1200.rst, and the grade's review in ``doc/design_review.rst`` (R7-1 to R7-8).
+
+Release 1.3 is built from its own commit, as the README says.
