@@ -396,6 +396,8 @@ A run also fails when its database changes while the views are written, because 
      - the same at 1.2 GHz
    * - ``trb_top_pins.csv``
      - the pin table, also kept in the repository under ``handoff/``
+   * - ``trb_top_release.txt``
+     - the release, the commit that the views were built from, the grade of each constraint file, and the SHA-256 digest of each view
    * - ``sources.sha256``, ``handoff.log``
      - digests of the database files that the views came from, and the run's messages
 

@@ -48,6 +48,10 @@ HANDOFF_OUTPUTS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pins.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 # note for the second line of each SPEF file
 HANDOFF_SPEF_NOTE = // The kit has one set of extraction rules, so the SS, TT and FF files hold the same parasitics.
+# release of the views, which each revision's manifest names with the commit
+HANDOFF_RELEASE = 2.1
+HANDOFF_RELEASE_NOTE = Release 2.1 signs off the 1.125 GHz and 1.2 GHz grades of the core clock on release 2.0's layouts.
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(TOP)_release.txt
 
 handoff_revision:
 	if [ "$(LEVEL)" != top ] || [ -z "$(HANDOFF_REVISION)" ] || [ -z "$(HANDOFF_SOURCE)" ]; then
@@ -66,7 +70,7 @@ handoff_revision:
 	fi
 	modes=$$($(PYTHON) $(FLOW_DIR)/top/signoff_modes.py $(HANDOFF_CONFIG))
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_PIN_DIR)
-	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_OUTPUTS)) $(HANDOFF_DIR)/$(TOP)_*.sdc $(HANDOFF_PINS)
+	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_OUTPUTS)) $(HANDOFF_DIR)/$(TOP)_*.sdc $(HANDOFF_PINS) $(HANDOFF_MANIFEST)
 	echo "handoff $(HANDOFF_REVISION): from $(HANDOFF_SOURCE)" | tee $(HANDOFF_LOG)
 	sha256sum $(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_INPUTS)) > $(HANDOFF_DIR)/sources.sha256
 	cat $(HANDOFF_DIR)/sources.sha256 >> $(HANDOFF_LOG)
@@ -133,4 +137,22 @@ handoff_revision:
 	  echo "handoff $(HANDOFF_REVISION): FAIL, not written:$$missing" | tee -a $(HANDOFF_LOG) >&2
 	  exit 1
 	fi
+
+	# Manifest with the release, the commit and each view's digest. A
+	# checkout with uncommitted changes is marked dirty.
+	commit=$$(git -C $(CURDIR) describe --always --dirty --abbrev=7 2>/dev/null || echo "none, not a git checkout")
+	sdc_lines=$$(for mode in $$modes; do
+	  echo "  $(TOP)_$$mode.sdc: $$mode mode at 1.125 GHz"
+	  echo "  $(TOP)_$${mode}_1200.sdc: $$mode mode at 1.2 GHz"
+	done)
+	{ echo "$(TOP) revision $(HANDOFF_REVISION), release $(HANDOFF_RELEASE), commit $$commit"
+	  echo
+	  echo "$(HANDOFF_RELEASE_NOTE)"
+	  echo "Every view but the constraints serves both grades. Constraints of each mode and grade:"
+	  echo "$$sdc_lines"
+	  echo
+	  echo "SHA-256 of each view:"
+	  (cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_OUTPUTS) $$(for mode in $$modes; do echo $(TOP)_$$mode.sdc $(TOP)_$${mode}_1200.sdc; done))
+	} > $(HANDOFF_MANIFEST)
+	echo "handoff $(HANDOFF_REVISION): release $(HANDOFF_RELEASE) at commit $$commit, manifest $(HANDOFF_MANIFEST)" | tee -a $(HANDOFF_LOG)
 	echo "handoff $(HANDOFF_REVISION): done, views in $(HANDOFF_DIR)" | tee -a $(HANDOFF_LOG)
