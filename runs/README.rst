@@ -976,3 +976,47 @@ Overflow is the count of crowded gcells at global route, DRC the router's violat
      - 0
      - 49,385.8 die
      - release_2_1.rst
+   * - 1023884
+     - lane
+     - clean make signoff of release 2.1 again, with the hand-off's manifest; verdicts, figures and layout the same as at d477000
+     - +80.9; +25.4 at 1.2 GHz
+     - 0
+     - +6.1 (FF)
+     - 1,133
+     - 0
+     - 0
+     - 7,850.8 die, 53.8% placed
+     - release_2_1.rst
+   * - 1023884
+     - distributor
+     - the same run and verdicts
+     - +73.3; +55.8 at 1.2 GHz
+     - 0
+     - +3.9 (FF)
+     - 2,016
+     - 0
+     - 0
+     - 5,700.0 die, 50.1% placed
+     - release_2_1.rst
+   * - 1023884
+     - top
+     - the same run and verdicts, every own check passed, and the manifest in the hand-off
+     - +50.2; +21.0 at 1.2 GHz
+     - 0
+     - +2.9 (FF)
+     - 3,647
+     - 0
+     - 0
+     - 54,876.9 die
+     - release_2_1.rst
+   * - 1023884
+     - top_b0
+     - the same run and verdicts, every own check passed, and the manifest in the hand-off
+     - +54.5; +20.4 at 1.2 GHz
+     - 0
+     - +1.6 (FF)
+     - 3,681
+     - 0
+     - 0
+     - 49,385.8 die
+     - release_2_1.rst

@@ -1,15 +1,42 @@
 Release 2.1 sign-off run
 ========================
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit d477000 with an empty build folder, on 2026-12-25, from 20:04 to 22:04 UTC (120 minutes).
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 1023884 with an empty build folder, from 23:24 UTC on 2026-12-25 to 01:51 UTC on 2026-12-26 (147 minutes).
 It built every level from the RTL at the 1.2 GHz grade, the lane and the distributor side by side, then the top and revision B0 by the outline-shrink ECO, proved every routed netlist, wrote the hand-off views of both revisions, ran the sign-off command on the eight configurations, ran the project's own checks on both revisions at both grades, and wrote the tables of spares.
 It ended ``signoff: PASS, every configuration signed off and every own check passed``.
 
 ``make release`` ran ``signoff run --release`` on all eight configurations beside it, in the same clone and build, each into a folder of its own under ``build/signoff_release``.
-The partitions' four started at 20:57 (2 cores each), once the make run's partition runs had ended, and the tops' four at 22:02 (3 cores each), once its B0 runs had ended.
-They ended at 22:51 UTC with ``release: PASS on every configuration``, and the build folder then held 29 GB.
+The partitions' four started at 00:28 (2 cores each), once the make run's partition runs had ended, and ended at 01:43 with ``release: PASS on every configuration``.
+The tops' four started at 01:51, once the make run had ended (A0's two with 6 cores each, B0's with 3), and ended at 02:24 (A0) and 02:50 UTC (B0) with the same line.
+The build folder then held 29 GB.
+The continuous-integration run of the same commit (``.ci/run`` in a fresh clone with an empty HOME) passed beside the layout and the partitions' runs in 18 minutes.
 
-Against release 2.0 only the testbench changed: its ``timing`` run aims six of its gapped frames at both sides of the timing word rule (tb/README.rst).
+Release 2.1 was first run at commit d477000 (2026-12-25, 20:04 to 22:51 UTC), with the same verdicts and figures as below.
+Its hand-off views did not say which release and grades they belong to, so commit 1023884 adds a manifest to each revision's hand-off folder, and the release was run again from a clean checkout.
+The manifest, ``trb_top_release.txt``, gives the release, the commit, the grade of each constraint file and the SHA-256 digest of each view, as A0's begins:
+
+.. code-block:: text
+
+   trb_top revision A0, release 2.1, commit 1023884
+
+   Release 2.1 signs off the 1.125 GHz and 1.2 GHz grades of the core clock on release 2.0's layouts.
+   Every view but the constraints serves both grades. Constraints of each mode and grade:
+     trb_top_func.sdc: func mode at 1.125 GHz
+     trb_top_func_1200.sdc: func mode at 1.2 GHz
+     trb_top_shift.sdc: shift mode at 1.125 GHz
+     trb_top_shift_1200.sdc: shift mode at 1.2 GHz
+
+   SHA-256 of each view:
+   c74bdfa48aae2a8f34715696f6b21e46b0409de83a73399667349ce80da1a002  trb_top.gds
+   0bf199e378702a5b2ee37311ac2d7b2b436c81384c0723a1d3ec9fcf74b33313  trb_top.lef
+   ...
+
+Apart from it, the two runs' routed databases, netlists, parasitics, views, tables of spares, verdicts, figures and own checks' lines are the same, and their GDS files differ only in the header dates.
+One note of the sign-off command moved between the two runs on the same netlist: its ``rtl`` check of B0 left 273 of 9,540 compare points to 20,000 random cycles, where the run at d477000 left 208 (both grades alike).
+The project's own proofs of B0's routed netlist, against the RTL and against A0's, are complete in both runs (tools/logs/equivalence_2_1.txt).
+
+Against release 2.0 the testbench changed and the hand-off gained its manifest.
+The bench's ``timing`` run aims six of its gapped frames at both sides of the timing word rule (tb/README.rst).
 The routed database, DEF, netlist and parasitics of every level and of B0 equal release 2.0's run (492b7e5) byte for byte, and so do the hand-off timing models, abstracts, netlists, parasitics, constraints and pin tables of both revisions.
 The GDS files differ from release 2.0's only in the dates in the library and cell headers: with those dates taken out, every record of every level's GDS and of both hand-off GDS files is the same.
 Every figure that the sign-off command wrote equals release 2.0's but the simulation times and the coverage and mutant figures of the 1.2 GHz grade, which release 2.0 did not reach, so the record check found nothing to change in runs/signoff.csv.
