@@ -325,10 +325,12 @@ Release 2.1
 -----------
 
 Release 2.1 signs off the 1.2 GHz grade on release 2.0's layouts, so a block of release 2.0 is a block of release 2.1 at either grade.
-Only the testbench changed.
+Only the testbench changed, and the hand-off gained a manifest.
 Release 2.1's run rebuilt every level and both revisions from the RTL, and the routed databases, DEFs, netlists and parasitics came out equal to release 2.0's byte for byte.
 Its GDS files differ from release 2.0's only in the dates that the library and cell headers carry, and its hand-off timing models, abstracts, constraints and pin tables are equal byte for byte.
 The masks and the tables of spares are therefore release 2.0's, and everything below on release 2.0 holds for release 2.1.
+
+Each revision's hand-off folder now holds a manifest, ``trb_top_release.txt``, which names the release and the commit that the views were built from, gives the grade of each constraint file and lists each view's SHA-256 digest, so that you can check a received set of views against it.
 
 Release 2.0
 -----------

@@ -9,16 +9,17 @@ The block comes in two revisions: A0, and B0, which gives the east tenth of A0's
 
 ## Release 2.1
 
-Release 2.1 is the current release, made from one clean `make signoff SIGNOFF_ARGS=--record` at commit d477000 in an empty build folder (runs/release_2_1.rst).
+Release 2.1 is the current release, made from one clean `make signoff SIGNOFF_ARGS=--record` at commit 1023884 in an empty build folder (runs/release_2_1.rst).
 It signs off both grades of the core clock, 1.125 GHz and 1.2 GHz, on release 2.0's layouts: every level and revision gives SIGNOFF PASS at both grades, `signoff run --release` passes on all eight configurations, and every own check passes on both revisions at both grades.
 
-Against release 2.0 only the testbench changed.
+Against release 2.0 the testbench changed, and the hand-off views gained a manifest.
 Its `timing` run now aims six of its gapped frames at both sides of the timing word rule, so that the run reaches both at any core period and seed, where release 2.0's draw reached only one side at 0.8333 ns (tb/README.rst).
-The RTL, the constraints and the flow are release 2.0's, and the routed DEF of every level and of B0 equals release 2.0's byte for byte, so the masks, the hand-off views and the pin tables are release 2.0's.
+The RTL, the constraints and the layout flow are release 2.0's, and the routed DEF of every level and of B0 equals release 2.0's byte for byte, so the masks, the hand-off views and the pin tables are release 2.0's.
+Each revision's hand-off folder now also holds `trb_top_release.txt`, which names the release and the commit, gives the grade of each constraint file and lists each view's SHA-256 digest.
 
 ## Status
 
-Figures from release 2.1's clean run at commit d477000 (runs/release_2_1.rst), at both grades. Setup is at SS and hold at FF, and B0's partitions are A0's.
+Figures from release 2.1's clean run at commit 1023884 (runs/release_2_1.rst), at both grades. Setup is at SS and hold at FF, and B0's partitions are A0's.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV; hold also at FF) | 1.125 GHz, A0 | 1.125 GHz, B0 | 1.2 GHz, A0 | 1.2 GHz, B0 |
 |---|---|---|---|---|
@@ -67,7 +68,7 @@ No item is open: tb/pending is empty and signoff/pending, which would list the l
 | 1.2 | 6213a0b | SIGNOFF PASS and `--release` on lane, distributor, top and B0, with spare cells | runs/release_1_2.rst |
 | 1.3 | 04185e1 | SIGNOFF PASS and `--release` on five configurations, with `LOST` made in metal | runs/release_1_3.rst |
 | 2.0 | 492b7e5 | 1.125 GHz: SIGNOFF PASS and `--release` on all four; 1.2 GHz: SIGNOFF OPEN on the bench's `timing` run | runs/release_2_0.rst |
-| 2.1 | d477000 | SIGNOFF PASS and `--release` on all eight configurations, both grades | runs/release_2_1.rst |
+| 2.1 | 1023884 | SIGNOFF PASS and `--release` on all eight configurations, both grades (the same at d477000, before the hand-off's manifest) | runs/release_2_1.rst |
 
 Each record holds the release's notes as the README gave them while it was current.
 
@@ -94,10 +95,10 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 
 | Command | What it does |
 |---|---|
-| `make ci` (the test command, also `.ci/run`) | the lock of every configuration, the model checks, the function checks of every level at 1.2 GHz side by side, the mutants and coverage of the top at 1.2 GHz beside the lane's flow through detailed placement with its checks and equivalence proof, and the early sign-off of every level at 1.2 GHz; 14 minutes in a fresh clone with an empty HOME |
+| `make ci` (the test command, also `.ci/run`) | the lock of every configuration, the model checks, the function checks of every level at 1.2 GHz side by side, the mutants and coverage of the top at 1.2 GHz beside the lane's flow through detailed placement with its checks and equivalence proof, and the early sign-off of every level at 1.2 GHz; 14 minutes in a fresh clone with an empty HOME, 18 beside a release run |
 | `make LEVEL=lane drt gds views` | one level to a routed database, GDS and views; `LEVEL` is `lane`, `distributor` or `top` |
 | `make b0` | revision B0 from A0's routed top, in `build/top_b0`; `make b0_equivalence` proves it against A0 |
-| `make handoff_top` | the hand-off views of both revisions into `build/handoff`, with each mode's SDC at each grade |
+| `make handoff_top` | the hand-off views of both revisions into `build/handoff`, with each mode's SDC at each grade and a manifest of the release |
 | `make signoff` | every level and B0 from a clean checkout to GDS at the 1.2 GHz grade, the equivalence proofs of the routed netlists, the hand-off views, the sign-off command on the eight configurations, the project's own checks on both revisions at both grades, and the tables of spares in `handoff/spares/` |
 | `make release` | `signoff run --release` on the eight configurations, after `make signoff` in the same build, into `build/signoff_release` |
 | `make model` | the reference model's self-checks |
