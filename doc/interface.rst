@@ -65,7 +65,7 @@ Top ports
      - 1
      - ``clk``
      - north
-     - word 0 of a block
+     - word 0 of a block, high only with ``laneN_valid``
    * - ``pclk``
      - in
      - 1
@@ -416,7 +416,7 @@ Requests that meet
      - no effect on any frame until a commit
    * - ``CTRL.COMMIT`` during traffic
      - takes effect at the next frame that starts while no frame is open; a frame that starts during the commit's APB transfer takes the whole old or the whole new state
-   * - read of ``STATUS`` or ``ERROR_n`` in the cycle that the filter updates it
+   * - read of ``STATUS``, ``ERROR_n`` or ``TIMING_n`` in the cycle that the filter updates it
      - the order is free: the old or the new value
    * - write of ``STATUS`` with 1 in bit 4+n at the core edge that sets ``LOST`` n
      - ``LOST`` n is set after that edge
@@ -431,7 +431,7 @@ Requests that meet
    * - APB transfer cut by ``presetn``
      - abandoned; a write may or may not have taken effect, a read has no effect
    * - APB transfer cut by ``rst_n``
-     - ends normally with the data read before the reset, or with ``apb_pslverr`` high and read data 0; never normally with cleared data
+     - ends normally with the data read before the reset, or with ``apb_pslverr`` high and read data 0; never normally with cleared data; a write that ends normally took effect before the reset
    * - APB transfer while the core is in reset
      - ``apb_pslverr`` high, read data 0, no effect
    * - frame cut by ``rst_n``

@@ -179,7 +179,7 @@ A frame that cuts an open frame short keeps the map and window of the frame that
 The top delays ``cfg_window`` by two more registers than ``sel``, so that each lane, which sees the beat two cycles after D1, takes the same commit for the same frame.
 When a block completes, the lane copies its write-side window into the read-side window, which the band-edge correlator uses for that block.
 
-Seen from software, a commit whose APB write has completed applies to every frame that starts afterwards.
+Seen from software, a commit whose APB write has completed applies to every frame that starts afterwards while no frame is open.
 A frame that starts during the commit's APB transfer takes the old or the new state, never a mixture.
 
 Block buffer
@@ -241,8 +241,7 @@ Frame errors
      - ``flag_early``
 
 Each flag is a one-cycle strobe of the lane, one for each offending beat.
-The sticky bit in ``FRAME_ERR`` is set within 8 cycles of the offending beat at the pins.
-The top keeps each as a sticky bit in ``FRAME_ERR``.
+The top keeps each as a sticky bit in ``FRAME_ERR``, set within 8 cycles of the offending beat at the pins, at the same edge in every lane and in the order of the beats.
 
 Read side
 ~~~~~~~~~
@@ -376,6 +375,10 @@ For each ``ted_valid`` of its lane while the loop is enabled, with the captured 
 where >> is an arithmetic shift and sat24 limits to -2^23 to 2^23 - 1.
 The accumulator wraps modulo one turn per bin, so a constant sampling-clock offset is followed for any length of time.
 Only the integrator saturates.
+
+With correlated band-edge bins of amplitude A and a window gap of g words, a residual of one LSB of T gives an error of about π·g·A^2/2^15, and the proportional path moves T by (Kp/64)·e/256, which makes the loop gain per block G = π·Kp·g·A^2/2^29.
+The loop is stable only while G is below 1, because an update reaches block n+2 with back-to-back frames (Timing word application).
+The default gains and window (Kp 64, g 56) are set for band-edge amplitudes up to about 220 of 512, and stronger band edges need a smaller Kp.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +531,7 @@ The top registers its core reset once, and each partition registers its reset in
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset returns the datapath, the register file and the loop filters to their defaults and drops every output valid.
+A core reset returns the datapath, the register file and the loop filters to their defaults and drops every output valid from the second ``clk`` edge after ``rst_n`` falls.
 The block buffer contents are not reset and are never read before they are written.
 A frame cut by the reset is discarded.
 Input beats sampled by the first 4 clock edges after ``rst_n`` rises are ignored, and beats from the 6th edge on are accepted; the 5th depends on the synchronizer.
@@ -536,7 +539,7 @@ A frame whose start beat is ignored in this way is dropped, and its later beats 
 
 The core half of the APB handshake (acknowledge, read data hold register and error bit) is reset only while its synchronized request is low.
 A request that is pending or arrives while the core is in reset is answered with the acknowledge and the error bit set, and read data zero.
-A transfer is cut by ``rst_n`` when ``rst_n`` is low at any time from the first edge of its access phase to its completion.
+A transfer is cut by ``rst_n`` when ``rst_n`` is low at any time from the first edge of its access phase at which the bridge is out of reset to its completion.
 A transfer cut by ``rst_n`` therefore ends either normally, with the data read before the reset, or with ``apb_pslverr`` high, depending on the cycle.
 It never ends normally with cleared data.
 An APB transfer whose setup phase begins after ``rst_n`` has risen ends normally, because the core leaves reset within 4 core cycles, well inside one ``pclk`` period.
