@@ -95,7 +95,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, the tools 
 
 | Command | What it does |
 |---|---|
-| `make ci` (the test command, also `.ci/run`) | the lock of every configuration, the model checks, the function checks of every level at 1.2 GHz side by side, the mutants and coverage of the top at 1.2 GHz beside the lane's flow through detailed placement with its checks and equivalence proof, and the early sign-off of every level at 1.2 GHz; 14 to 16 minutes in a fresh clone with an empty HOME, 18 beside a release run |
+| `make ci` (the test command, also `.ci/run`) | the lock of every configuration, the model checks, the function checks of every level at 1.2 GHz side by side, the mutants and coverage of the top at 1.2 GHz beside the lane's flow through detailed placement with its checks and equivalence proof, and the early sign-off of every level at 1.2 GHz; 14 to 17 minutes in a fresh clone with an empty HOME, 18 beside a release run |
 | `make LEVEL=lane drt gds views` | one level to a routed database, GDS and views; `LEVEL` is `lane`, `distributor` or `top` |
 | `make b0` | revision B0 from A0's routed top, in `build/top_b0`; `make b0_equivalence` proves it against A0 |
 | `make handoff_top` | the hand-off views of both revisions into `build/handoff`, with each mode's SDC at each grade and a manifest of the release |
